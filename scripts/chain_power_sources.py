@@ -15,7 +15,7 @@ M5_PITCH = 5.376
 M6_FIRST = {"VDD": 1.35, "VSS": 4.05}
 M6_PITCH = 5.4
 WIDTH = 39.312
-HEIGHT = 150.12
+HEIGHT = 564 * 0.27
 
 
 def main():

@@ -25,3 +25,9 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_32x46 = 1.2
 macro_mw.fakeregfile_64x64 = 2.0
+
+# Outline at 50% utilization, set at RTL freeze: 728 sites by 562 core rows
+# (die 39.312 x 152.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5987

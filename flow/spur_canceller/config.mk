@@ -116,13 +116,17 @@ export HOLD_SLACK_MARGIN  = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DESIGN_DIR)/pre_cts.tcl
 
-# The partitions' insertion delay is added by post_cts.tcl in front of the
-# register trees, at both corners, so the tree builder balances pins alone,
-# in small leaf clusters along the strips. The non-default rule would
-# double the trunks' M4 width, which the deck's M4.W.3 forbids, so the
-# trunks keep the default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                -sink_clustering_max_diameter 20 -sink_clustering_size 10 -apply_ndr none
+# pre_cts.tcl builds the core trunk to the partitions and its taps, and
+# hands the tree builder only the leaf nets behind the taps and the
+# register domain's root. Leaves keep the default rule, since doubling
+# their M4 width breaks the deck's M4.W.3. Long-wire repair of clock nets
+# is left out, because it put a repeater on each tap's drop down the
+# channel, and the stock buffer list gave BUFx24 at every level.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
+                -buf_list BUFx4_ASAP7_75t_L -root_buf BUFx8_ASAP7_75t_L -apply_ndr none
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_CELL   = BUFx8_ASAP7_75t_L
+export CLOCK_DROP_CELL  = BUFx16f_ASAP7_75t_L
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 
 # Delay cell of the register tree roots

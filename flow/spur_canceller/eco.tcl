@@ -14,7 +14,6 @@ set sources [dict create func 5_route_first.odb shift 5_4_eco_func.odb]
 read_db $::env(RESULTS_DIR)/[dict get $sources $mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -408,6 +407,10 @@ if {$mode eq "func"} {
     }
     utl::info FLW 972 "$dead buffers without loads removed"
 
+    # The port budgets count from the port registers' mean arrival, which
+    # the moves above changed, so the SDC is read once more.
+    source $::env(TOP_SDC)
+
     # =======================================================================
     # Hold cells that cost setup
     # =======================================================================
@@ -453,20 +456,33 @@ if {$mode eq "func"} {
     # Slew and capacitance
     # =======================================================================
 
+    # Nets that this pass created have no extracted parasitics, and on wire
+    # load models repair_design saw a 77 um net as 18 ps of slew that read
+    # 419 ps once routed. The repair therefore runs on placement estimates
+    # of every net, and the extracted ones are read back for hold.
+    estimate_parasitics -placement
     repair_design -slew_margin 20 -cap_margin 20
+    read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
 }
 
 # ===========================================================================
 # Hold
 # ===========================================================================
 
+# Shift paths have a 10 ns cycle, so their hold delay may come from the HB
+# cells. Functional hold takes buffers, which scale like the path.
+if {$mode eq "shift"} {
+    unset_dont_use [get_lib_cells */HB*]
+}
 repair_timing -hold -hold_margin 15 -verbose
 report_worst_slack -min
 report_worst_slack -max
+set_dont_use [get_lib_cells */HB*]
 
 # Hold buffers of the shift pass drive nets that the functional pass's
 # repair never saw.
 if {$mode eq "shift"} {
+    estimate_parasitics -placement
     repair_design -slew_margin 20 -cap_margin 20
 }
 

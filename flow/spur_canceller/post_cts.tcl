@@ -122,34 +122,6 @@ foreach inst [$block getInsts] {
 # Delay in front of the register subtrees
 # ===========================================================================
 
-# Register subtrees of a clock net: the loads of each net in the tree that
-# lead to registers alone, where the rest of that net leads to partitions
-proc register_subtrees {net} {
-    set own {}
-    set groups {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {![reaches_partition $iterm]} {
-            lappend own $iterm
-            continue
-        }
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend groups {*}[register_subtrees [$output getNet]]
-            }
-        }
-    }
-    if {[llength $own]} {
-        lappend groups [list $net $own]
-    }
-    return $groups
-}
-
 # Register clock pins below a set of loads
 proc subtree_pins {loads} {
     set pins {}
@@ -264,13 +236,38 @@ foreach corner $corners {
         [dict get $chain_targets $corner] [mean_arrival_ps $partition_pins $corner] [chain_insertion_ps $corner]]
 }
 
-set index 0
-foreach root_name [dict keys $register_pins] {
-    foreach group [register_subtrees [$block findNet $root_name]] {
-        lassign $group net loads
-        balance_subtree $net $loads "clock_delay$index" $chain_targets $corners
-        incr index
+# A register subtree starts at each tap of the core trunk (pre_cts.tcl)
+# and at the register domain's root. The stages of a south tap stand at
+# the foot of its drop, ahead of both drop buffers.
+set subtrees {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_(north|south)_} [$inst getName]]} {
+        lappend subtrees [[$inst findITerm Y] getNet]
     }
+}
+foreach root_name [dict keys $register_pins] {
+    set net [$block findNet $root_name]
+    set leads_to_partition 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [reaches_partition $iterm]} {
+            set leads_to_partition 1
+        }
+    }
+    if {!$leads_to_partition} {
+        lappend subtrees $net
+    }
+}
+
+set index 0
+foreach net $subtrees {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    balance_subtree $net $loads "clock_delay$index" $chain_targets $corners
+    incr index
 }
 
 # ===========================================================================
@@ -381,13 +378,23 @@ if {$test_net ne "" && $reg_mux ne "" && $stage ne "NULL"} {
 }
 
 # ===========================================================================
+# Port references
+# ===========================================================================
+
+# The port budgets count from the port registers' mean arrival, which the
+# stages above have moved, so the SDC is read once more.
+source $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 
-# Every port input and shift path needs hold delay against the trees' 5%
-# OCV, so the HB delay cells, which the platform bars with the other xp
-# cells, are freed for the repair, and the buffer budget is raised.
-unset_dont_use [get_lib_cells */HB*]
+# Hold delay comes from buffers, which scale between SS and FF like the
+# paths they sit on. The HB cells stay barred, as the platform has them: two
+# HB4 cells on a sample input took 205 ps at SS for the 40 ps that FF
+# needed.
 repair_timing_helper -max_buffer_percent 60
 
 # The repair stops short on port inputs whose hold and setup windows are
@@ -409,11 +416,11 @@ proc hold_cell {pin_name master_name index} {
     return $buffer
 }
 
-set hold_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set hold_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set setup_margin_ps $::env(SETUP_SLACK_MARGIN)
 set hold_margin_ps  $::env(HOLD_SLACK_MARGIN)
 set added 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_margin_ps * 1e-12}]]
     set pins [lsort -unique [lmap end $ends {get_full_name [get_property $end endpoint]}]]
     set fixed 0

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_grt.tcl : keep long nets out of the partition channels
+# pre_grt.tcl : channels closed below M6, clock trunk on M6 and M7
 # ---------------------------------------------------------------------------
 
 # The channels hold no rows, so a net from one strip to the other gets no
@@ -41,3 +41,7 @@ foreach gap $gaps {
     }
 }
 utl::info FLW 961 "[llength $gaps] channels closed below M6"
+
+# Clock nets that drive no register, the trunk and the taps' drops among
+# them, route on M6 and M7. Leaf nets keep the signal layers.
+set_routing_layers -clock M6-M7

@@ -56,7 +56,7 @@ export SYNTH_REPEATABLE_BUILD = 1
 # one row at the south and north edges, so that the rails on its edges lie
 # inside the die and keep their vias. East and west need no margin.
 export CHAIN_SITES = 728
-export CHAIN_ROWS  = 556
+export CHAIN_ROWS  = 564
 export DIE_AREA    := 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(CHAIN_SITES) * 0.054, $(CHAIN_ROWS) * 0.27 }')
 export CORE_AREA   := 0 0.27 $(shell awk 'BEGIN { printf "%.3f %.3f", $(CHAIN_SITES) * 0.054, ($(CHAIN_ROWS) - 1) * 0.27 }')
 
