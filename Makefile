@@ -110,8 +110,21 @@ $(CHAIN_BUILD)/5_route.odb: $(CHAIN_BUILD)/route.stamp
 # final database, netlist and GDS
 final_chain: $(CHAIN_BUILD)/6_final.gds
 
-$(CHAIN_BUILD)/6_final.gds: $(CHAIN_BUILD)/5_route.odb
-	$(CHAIN_ORFS) do-finish do-gds
+# The kit ships the register files without a layout. Streamed empty, the
+# supply vias over their pins kept bare 96 nm M4 enclosures, which the
+# deck's M4.W.3 marks at the top, so the GDS takes a layout of their pins.
+MACRO_PINS_GDS := build/macro_pins/fakeregfile_pins.gds
+MACRO_LEFS     := $(foreach name,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
+
+.PHONY: macro_pins
+macro_pins: $(MACRO_PINS_GDS)
+
+$(MACRO_PINS_GDS): flow/common/macro_pins_gds.py $(MACRO_LEFS)
+	@mkdir -p $(dir $@)
+	python3 flow/common/macro_pins_gds.py $@ $(MACRO_LEFS)
+
+$(CHAIN_BUILD)/6_final.gds: $(CHAIN_BUILD)/5_route.odb $(MACRO_PINS_GDS)
+	$(CHAIN_ORFS) ADDITIONAL_GDS=$(MACRO_PINS_GDS) do-finish do-gds
 
 # Views for the top: LEF and netlist, then Liberty, SPEF and mean flop
 # insertion of each corner, every one from a session of its own. The
@@ -211,3 +224,6 @@ signoff:
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
+
+include flow/final.mk
+include flow/handoff.mk

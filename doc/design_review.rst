@@ -9,7 +9,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review added cases R16 to
-R19. Each finding below has its failing case, its severity, the fix that
+R19, a review of the final revision's specification added R20 to R26, and a review of the top's clock distribution added R27 to R33. Each finding below has its failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -76,4 +76,53 @@ R18    A host write waiting to merge hangs the register    serious   While the s
        bus when samples stop.                                        drained, every pending write is written directly.
 R19    A chain response held across a register reset       serious   The bridge's core side discards responses while     test=reg_reset
        answers the first access after it.                            the synchronized register reset is applied.
+R20    The lane-gating rows resumed tracking after the     minor     Both rows follow section 6.6: no increment in the   test=track_lane_gating
+       first two periods after the gate opens. A lane off            first two periods of each run of periods in which
+       for one period keeps its gate open, yet section               the lane is on.
+       6.6 freezes its next two periods.
+R21    The first phase step was counted in samples. With   minor     The timing is counted in periods. An increment of   test=track_overrun
+       an overrun as sample n + 1, the phase first steps             period m moves the tone subtracted from the sample
+       in the period of n + 2 and the first moved tone               that starts period m + 4.
+       meets sample n + 5, not n + 4.
+R22    ID was described as holding the revision, though    minor     ID holds the version of the global register map.    test=track_registers
+       both revisions share it, and the TRACK_SHIFT probe            The probe is valid for a read made after
+       reads SLVERR on the final revision during a core              core_rst_n has risen.
+       reset.
+R23    The claim that the final revision with tracking     minor     The write-back stays at stage 7, with the rounding  test=track_host_writes
+       off matches the base at every port clashed with a             bias moved to stage 5. With no TRACK_ENABLE bit
+       write-back moved to stage 8, which delays a direct            set the outputs match the base in every cycle, and
+       host write and its BVALID by one cycle.                       access timing never changes.
+R24    Section 9 said that no write-back overwrites a      minor     The row says that no write-back formed from the     test=track_host_writes
+       merged host write, while tracking changes FREQ and            entry's older value lands after the host write.
+       the phase advances in later write-backs.
+R25    Rules stated in both documents already differed,    minor     Observable rules stand once, in the interface       test=track_host_reads
+       such as the bounds of a host read.                            specification, section 11. The specification keeps
+                                                                     the arithmetic and the pipeline.
+R26    The final revision's reset runs left out both       minor     Every base run is repeated on the final revision.   test=track_reset
+       resets together, the minimum lengths, a random                A tracking run applies both resets at minimum
+       start state and an access right after each reset,             length in mid-period, from a random start, with a
+       and the base runs were not repeated.                          TRACK_ENABLE and TRACK_SHIFT access right after
+                                                                     each.
+R27    A trunk at three times the minimum width (96 nm)    serious   The trunk keeps the minimum width with twice the    top_trunk: routing and drc
+       is not in the LEF's width table (32, 160, 288 nm)             spacing (64 nm) on M6 and M7.                       (runs/)
+       and needs vias as wide as the wire, which the
+       router does not draw.
+R28    At 96 nm the trunk needs 72 nm of spacing, not 64,  minor     Falls away with R27.                                top_trunk: routing
+       and takes five tracks.
+R29    The south tap, a BUFx8 on a 155 um drop with no     serious   The south tap is a BUFx24. The channel still holds  top_trunk: clock slew at TT
+       repeater, gives 80 ps of slew at TT at the drop               no repeater, so the drop's slew is read from the    (runs/)
+       buffers against 60 ps.                                        routed layout.
+R30    One BUFx16f at the channel driving 66 or 68         minor     Each drop buffer stands amid its partition's        top_trunk: clock slew and
+       registers along a 40 um spine gives up to 69 ps               registers, which halves the spine.                  port register spread
+       at TT at the far registers.
+R31    The root buffer's net reads 63.6 ps of slew at SS   minor     Sign-off's limit is at TT, where the root net       top_trunk: clock slew at TT
+       (46 to 51 ps at TT).                                          reads 46 to 51 ps. No change.
+R32    The sample window took 15 ps of setup, while        minor     The window takes 25 ps: 254 ps at SS.               top_trunk: slack on rx_in_*
+       SDFHx1 needs 21 to 26 ps at SS at the planned
+       slews.
+R33    R9's 30 ps had no definition and no budget, and     minor     The 30 ps is each flop's nominal arrival against    flat_timing (runs/)
+       OCV between trees that share no cell exceeds it.              the mean of all core flops at each corner, shared
+                                                                     10/10/10 ps between pin spread, the partition's
+                                                                     own flops and the top's taps. OCV is counted on
+                                                                     every path by sign-off.
 =====  ==================================================  ========  ==================================================  ==============================

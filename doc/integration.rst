@@ -7,26 +7,66 @@ Spur canceller: integration notes
 
 The spur canceller is delivered as one hard block, ``spur_canceller``,
 with eight ``spur_chain`` partitions in a row between a south strip of
-sample registers and a north strip that holds the register block. The
-following table gives what the chip sees of it.
+sample registers and a north strip that holds the register block. Two
+revisions are delivered: the base, which the first stepping ships, and
+the final, which adds frequency tracking (section 7). Both have the same
+outline, pins, partition placement and power grid. The following table
+gives what the chip sees of the block.
 
 =============================  ==================================================
 Item                           Value
 =============================  ==================================================
-die                            392.368 x 191.38 um
+die                            392.368 x 193.54 um
+partition die                  39.312 x 152.28 um, eight copies on a 49.248 um
+                               pitch
 routing layers                 M1 to M7, with M8 and M9 left to the chip
 sample pins                    south edge, over their partitions
-all other pins                 north edge
+all other pins                 north edge, clocks at its middle
 supplies                       VDD and VSS, on the block's M7 straps
-clocks                         ``core_clk`` 1.0 GHz, ``reg_clk`` 500 MHz
+clocks                         ``core_clk`` 1.0 GHz, ``reg_clk`` 500 MHz,
+                               ``scan_clk`` 100 MHz in test mode
 =============================  ==================================================
 
 ``reg_clk`` must come from the same source as ``core_clk``, divided by
-two, because the two domains are timed as one synchronous pair. The port
-budgets are those of the specification, section 12 (Timing budgets), and count
-from the block's mean register clock arrival.
+two, with its rising edges on alternate rising edges of ``core_clk`` at
+the block's pins, because the two domains are timed as one synchronous
+pair. The port budgets are those of the specification, section 12
+(Timing budgets), and count from the block's mean register clock arrival.
 
-2. Power feed
+2. Pins
+=======
+
+Bit k of a partition bus on chain c is bit (w x c + k) of the top bus of
+the same name, where w is the partition bus's width, and the top pin
+stands straight across the strip from the partition pin, on the same
+track. The sample buses (``rx_in_*``, ``rx_out_*``) therefore lie on the
+south edge in eight groups, one above each partition's span. The AXI4-Lite
+port, the gain events, ``irq``, the resets, ``test_mode``, ``scan_en``
+and the clocks lie on the north edge, the clocks at its middle. Every pin
+is on M4 or M5 and is fixed at the floorplan. The pin positions are in
+the LEF of the hand-off set.
+
+3. Clock insertion
+==================
+
+The mean clock arrival at the block's registers, from the clock pins, is
+given below for the base revision (run top_close). A chip clock tree
+balances the block against its neighbours with these figures.
+
+=====================================  ===========  ===========  ===========
+Clock arrival (ps)                     SS           TT           FF
+=====================================  ===========  ===========  ===========
+``core_clk``, mean of the top's own    385          284          227
+registers (sign-off)
+``core_clk``, mean of all core flops   408          -            255
+(flat timing)
+``reg_clk``, mean of its registers     413          302          237
+=====================================  ===========  ===========  ===========
+
+The hand-off set carries each corner's mean flop insertion of both levels
+beside their Liberty views.
+
+4. Power feed
 =============
 
 The block's M7 straps run north to south as VDD and VSS pairs every
@@ -41,10 +81,63 @@ for the top and 1.5% for a partition, because the two drops add. A chip
 grid with a coarser M8 pitch than the one above must be checked again
 against the top's share.
 
-3. Test
-=======
+5. Register files
+=================
+
+Each partition holds one 32x46 and one 64x64 register file of the kit
+(``fakeregfile_32x46``, ``fakeregfile_64x64``), which have no layout and
+only a typical timing view. The figures below rest on those views and are
+estimates.
+
+=============================  ==================================================
+Item                           Value (estimate)
+=============================  ==================================================
+power, 32x46                   1.2 mW, from the specification
+power, 64x64                   2.0 mW, from the specification
+timing                         typical view only, derated by 10% at every corner
+layout in the GDS              the LEF's pins alone, so that the supply vias
+                               over them land on metal
+=============================  ==================================================
+
+The power and IR runs take the two figures above and no power of the
+views. The chip must replace both register files with real macros of the
+same outline and pins, and check their timing and power again.
+
+6. Test and resets
+==================
 
 In test mode ``scan_clk`` replaces both functional clocks through the
 block's clock multiplexers. The block has 32 scan chains, each through a
 share of the top's flops and one partition chain, from ``scan_in[k]`` to
-``scan_out[k]``. Chains change clock tree only behind a lockup latch.
+``scan_out[k]``. Chains change clock tree only behind a lockup latch. The
+tester changes inputs 1 to 3 ns after a rising edge of ``scan_clk`` and
+reads outputs from 7 ns, as the interface specification states.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low and
+synchronized inside the block. A core reset must last at least 16 core
+cycles and a register reset at least 128 core cycles (64 ``reg_clk``
+cycles). Their effects are given in the interface specification,
+section 8.
+
+7. Revisions
+============
+
+The final revision adds frequency tracking to every partition, with two
+registers of each chain's window, TRACK_ENABLE and TRACK_SHIFT (interface
+specification, section 11). With no tracking enable set, it behaves as the
+base revision at every port, except the responses at those two offsets,
+which answer SLVERR in the base. The final revision's partition was built
+from the base's floorplan database, so the outline, pins, register file
+placement, taps and grid are the same; its logic and routing differ. The
+base revision's ID register value is unchanged in the final, so software
+tells the revisions apart by a TRACK_SHIFT read after the core reset.
+
+8. Hand-off set
+===============
+
+``make handoff`` builds the set of each revision in build/handoff/base
+and build/handoff/final. Each holds the GDS and netlist of both levels
+(spur_chain.gds, spur_canceller.gds, spur_chain.v, spur_canceller.v), the
+LEF and the Liberty, SPEF and mean flop insertion of each corner (slow,
+typ, fast) of both levels, the SDC of each mode of both levels, and a
+SHA256SUMS list. The top's GDS contains the partitions.

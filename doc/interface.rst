@@ -139,7 +139,7 @@ The global registers are in the register domain.
 =======  ==============  ======  ===========  ==============================================================
 Offset   Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ==============================================================
-0x000    ID              RO      0x53504301   block identifier and revision
+0x000    ID              RO      0x53504301   block identifier and version of the global register map
 0x004    CONFIG          RO      0x00001018   [3:0] chains (8), [7:4] lanes (1), [15:8] spurs per chain (16)
 0x008    IRQ_STATUS      W1C     0            [7:0] chain c has signalled an overrun
 0x00C    IRQ_ENABLE      RW      0            [7:0] enables bit c of IRQ_STATUS onto ``irq``
@@ -189,6 +189,8 @@ Offset   Name            Access  Reset        Fields
 Unlisted register offsets answer SLVERR, and unused bits read 0. The block
 is built with ``LANES`` = 1, so SPUR_ENABLE bits [31:16] read 0. A build
 with ``LANES`` = 3 would need a second enable register for spurs 32 to 47.
+Offsets 0x00C and 0x010 answer SLVERR in the base revision and hold the
+frequency tracking registers in the final revision (section 11).
 
 6.3 Entry formats
 -----------------
@@ -333,8 +335,9 @@ address or resource.
 ===================================================  ===============================================================
 Case                                                 Outcome
 ===================================================  ===============================================================
-host write of an entry that the loop visits          merged into that slot's write-back; from that period on the
-(active bank or buffer)                              entry holds the host's value, and no write-back overwrites it
+host write of an entry that the loop visits          merged into that slot's write-back, so the loop next reads the
+(active bank or buffer)                              host's value. No write-back formed from the entry's older
+                                                     value lands after it.
 host write of an entry that the loop does not visit  written directly; the written value is the one the loop
                                                      next reads
 gain event or plan swap while a host write waits     the write is classified again at each period start and lands
@@ -374,3 +377,121 @@ The top captures the request of a chain access in the partition's input
 register at edge A + 2, where A is the reg_clk edge of the AXI handshake
 that completes the access, so a chain register write applies from samples
 sampled at the top port at edge A + 3.
+
+11. Final revision: frequency tracking
+======================================
+
+This section applies to the final revision only. Sections 1 to 10 hold for
+both revisions unless this section states otherwise. The arithmetic of
+tracking and its pipeline are given in the specification, section 14.
+
+While no TRACK_ENABLE bit is set, the final revision gives the same
+outputs as the base revision at every port in every cycle, apart from the
+response to an access at chain offset 0x00C or 0x010, which the base
+revision answers SLVERR. TRACK_SHIFT alone changes nothing else. Tracking
+changes no access timing, so every chain access is answered in the same
+cycle in both revisions, whether tracking is enabled or not.
+
+11.1 Registers
+--------------
+
+The tracking registers are chain registers in the partition's core domain,
+reached through the chain window like the registers of section 6.2.
+
+=======  ==============  ======  ======  =================================================================
+Offset   Name            Access  Reset   Fields
+=======  ==============  ======  ======  =================================================================
+0x00C    TRACK_ENABLE    RW      0       [16 x LANES - 1:0] frequency tracking of spur s is enabled
+0x010    TRACK_SHIFT     RW      0       [3:0] S, the rounding shift of the frequency increment (0 to 15)
+=======  ==============  ======  ======  =================================================================
+
+Both registers read back as written. Unused bits read 0, and writes to them
+are ignored, so TRACK_ENABLE bits [31:16] read 0 with ``LANES`` = 1. A
+write to either register applies to the same periods as a write of
+SPUR_ENABLE made at the same edge (sections 9 and 10). Software writes
+TRACK_SHIFT before it sets a TRACK_ENABLE bit.
+
+ID and CONFIG are the same in both revisions. Software tells the revisions
+apart by a read of TRACK_SHIFT, which is answered SLVERR in the base
+revision and OKAY in the final revision. The read must be made after
+``core_rst_n`` has risen (section 8.3), because every chain access made
+during a core reset is answered SLVERR in both revisions (section 8.1).
+
+11.2 Frequency word
+-------------------
+
+Periods are counted by the samples that start them, so a sample that is
+an overrun (section 3) is not counted. The FREQ field of a spur's plan
+entry takes an increment in exactly those periods in which the spur's
+weight adapts and its TRACK_ENABLE bit is set in the copy latched at the
+period start. The weight adapts when the spur is enabled, adaptation is
+not frozen for the chain (STATUS.FROZEN = 0) nor for its lane
+(specification, section 6.6), and no host weight write is merged into its
+slot. FREQ then changes in the plan buffer that the period latched, once,
+in that slot's own write-back. Its new value is f' = sat22(f + a) of the
+specification, section 14.2. In every other period FREQ keeps its value
+unless a host write changes it, so the FREQ of a spur whose TRACK_ENABLE
+bit is 0 changes only by host writes, as in the base revision.
+
+The PHASE written in the same write-back is advanced by the FREQ that was
+read, not by f'. An increment formed in period m, from the residual of the
+sample that starts period m, is written in the write-back of period m.
+Period m + 1 reads it and advances PHASE by it. The tone generated in
+period m + 2 is the first that it moves, and that tone is part of the tone
+sum subtracted from the sample that starts period m + 4.
+
+11.3 Interactions
+-----------------
+
+The table below gives the outcome wherever tracking meets a host access, an
+event or another setting of the chain. The rows of section 9 hold as well.
+
+===================================================  ===============================================================
+Case                                                 Outcome
+===================================================  ===============================================================
+host write of a tracked plan entry that the loop     merged into that slot's write-back. The host's PHASE and FREQ
+visits (active buffer)                               are written, the increment of that period is discarded, and
+                                                     later periods add their increments to the host's FREQ.
+host write of a plan entry of the inactive buffer    written directly. Tracking does not change it until its
+                                                     buffer is latched and the spur adapts.
+host read of a tracked plan entry                    as in section 9, and PHASE and FREQ come from the same
+                                                     write-back
+gain event                                           no increment while adaptation is frozen. Then the same FREQ
+                                                     goes on being tracked, on the new bank's weights.
+plan swap                                            no increment while adaptation is frozen. Then the newly
+                                                     latched buffer's FREQ is tracked, and the other buffer keeps
+                                                     its last tracked FREQ. A slot of the period before the swap
+                                                     writes back to the buffer that its own period latched.
+weight valid bit clear                               the weight counts as zero, so the increment is 0
+host weight write merged into a tracked slot         no increment in that period
+TRACK_ENABLE set for a spur that is not enabled      no increment, and PHASE advances as in the base revision
+lane gated off                                       no increment while the lane is off, and none in the first two
+                                                     periods of each run of periods in which the lane is on
+                                                     (specification, section 6.6)
+overrun                                              no period starts, so FREQ does not change
+FREQ at +2,097,151 or -2,097,152                     FREQ saturates at the limit and does not wrap
+TRACK_SHIFT of 12 to 15                              every increment is 0
+===================================================  ===============================================================
+
+11.4 Resets
+-----------
+
+The outcome of each reset for tracking is given below. The minimum lengths
+of section 8 are unchanged.
+
+=====================  ============================================================================
+Reset                  Outcome
+=====================  ============================================================================
+core reset             TRACK_ENABLE and TRACK_SHIFT return to 0. Every FREQ keeps its last written
+                       value, tracked or not. For each spur of a period that the reset interrupts,
+                       the phase advance and the increment both landed or neither did. No increment
+                       is formed until a TRACK_ENABLE bit is set again and adaptation has resumed
+                       after the first gain event (section 8.1).
+register reset alone   Tracking goes on with the chain's registers. A write of TRACK_ENABLE or
+                       TRACK_SHIFT that was outstanding may still take effect.
+both resets            The outcome of the core reset.
+=====================  ============================================================================
+
+An access to TRACK_ENABLE or TRACK_SHIFT around a reset is answered as any
+chain register access (section 8). A read made after ``core_rst_n`` has
+risen returns 0 with OKAY until the register is written.

@@ -135,6 +135,107 @@ synchronized core reset forces every lane clock gate on, so that gated
 lanes are reset too. The effect of each reset and its minimum length are
 given in the interface specification, section 8.
 
+3.4 Clock distribution
+----------------------
+
+Every flop of the core domain, in the partitions and at the top, must
+see the core clock within 30 ps of the others (R9), because all boundary
+paths are register to register in one cycle. Each partition delivers its
+clock pin to its flops through its own tree, so the top's job is to reach
+the eight partition clock pins at one time and to hold its own registers
+back to the partitions' mean flop arrival.
+
+The core trunk is a binary tree of three levels of BUFx12f (LVT) from the
+core clock mux to the eight partition clock pins. The mux stands in the
+middle of the north strip beside the trunk's root buffer. The partitions'
+clock pins lie at the middle of their north edges, one partition pitch
+(49.248 um) apart, so the branch point of each level is the midpoint of
+its group of pins and falls over a channel. Every pin is reached through
+the same three buffers and the same wire: 98.5 um from the root to a
+level-1 point, 49.2 um to a level-2 point and 24.6 um to the pin, plus the
+drop from the row four rows above the partitions. The trunk nets are
+routed on M6 and M7 at the minimum width and twice the minimum spacing
+(64 nm). A wider trunk cannot be drawn legally: the technology LEF allows
+only 32, 160, 288 nm and wider on these layers, the deck forbids even
+multiples of the minimum (M6.W.3, M7.W.3) and wants every via as wide as
+the wire it lands on, while the router's signal vias are 32 nm wide.
+Synthesis maps each clock mux to a small AND-OR cell, so both muxes are
+swapped to the LVT cell of twice the drive.
+
+The top's own registers hang on taps of the same trunk, with short
+leaves:
+
+=========================  ===============================================  ===================
+Group                      Tap                                              Leaf
+=========================  ===============================================  ===================
+sample registers           south tap (BUFx24) at each level-2 point, whose  one BUFx16f drop
+                           net drops down the channel on M7                 buffer amid each
+                                                                            partition's 66 or
+                                                                            68 registers,
+                                                                            driving them
+                                                                            directly
+north strip near a pair    north tap (BUFx8) at each level-2 point          built tree
+middle of the north strip  tap on the root buffer's output                  built tree
+(bridge, resets)
+``reg_clk`` registers      the register clock mux, beside the core mux      built tree
+=========================  ===============================================  ===================
+
+The channels hold no rows, so the 155 um drop of a south tap has no
+repeater. Its slew at the drop buffers is the weakest point of the clock
+tree against the 60 ps limit at TT, and is read from the routed layout in
+the run records.
+
+Each tap then gets a chain of BUFx4 delay stages, so that its registers
+meet the partitions' mean flop arrival: the mean arrival at the partition
+clock pins plus the partition's mean insertion, which is written beside
+its timing view for each corner. The chains are first set on placement
+parasitics and set again after routing on the extracted layout, where an
+LVT stage can be swapped to SLVT or RVT to move the FF arrival against the
+SS arrival.
+
+The budget at SS and FF is listed below. The partition's insertion is that
+of its own tree. The trunk figures are placement estimates from the trunk
+trial on the frozen top, and the routed figures are in the run records.
+
+=============================================  ============  ============
+Item                                           SS (ps)       FF (ps)
+=============================================  ============  ============
+port to partition clock pins                   175           104
+partition clock pin to its flops (mean)        232           151
+partition flops (target of every top tap)      407           255
+spread of the partition clock pins             10 at most    10 at most
+=============================================  ============  ============
+
+Every 100 ps of flop insertion costs a sample port about 10 ps at setup,
+because the input delay counts from a register's clock at its late
+arrival while the capturing register is clocked early, 5% apart with no
+common path credited. The window of a sample input path from its pin to
+its register follows from section 12 with the figures above:
+
+=======================================  ===========================================
+Bound                                    Derivation
+=======================================  ===========================================
+setup at SS: path at most 254 ps         1000 - 650 - 30 (uncertainty) - 25 (setup
+                                         of SDFHx1 at 20 to 80 ps of slew)
+                                         - 0.10 x 407 (OCV)
+hold at FF: path at least 45 ps          8 (uncertainty) + 12 (hold) + 0.10 x 255
+                                         (OCV)
+=======================================  ===========================================
+
+The 30 ps of R9 applies to each flop's nominal clock arrival at each
+corner, against the mean of all core flops, which is what the flat timing
+script and sign-off's clock check measure. OCV between two flops that
+share no tree is not part of it, because sign-off counts it on every
+path. It is shared as 10 ps for the spread of the partition clock pins,
+10 ps for the partition's own flops about their mean, and 10 ps for a
+top register against its tap's target after the balance.
+
+Hold delay on these paths is taken from buffers, whose delay scales
+between SS and FF like the wire and gates of the path, and not from the
+HB delay cells, which are three to five times slower at SS than at FF. In
+scan shift the same trunk carries ``scan_clk`` through both muxes, so the
+balance holds in both modes.
+
 4. Number formats and arithmetic
 ================================
 
@@ -438,28 +539,29 @@ south edge, and configuration and gain events arrive from the north. The
 eight partitions stand in one row, each in R0 and each touching a south
 strip of port registers, so every chain is equally close to its pins.
 
-The outline follows from the placed area of the partition with
-``LANES`` = 1 (run chain_place_lanes1 in runs/): 2,604 um2 of cells and
-taps and 336 um2 of SRAM. At 50% utilization the core needs 5,880 um2. A
-width of 728 sites keeps the top about twice as wide as tall, and 554 rows
-give the area. The die adds one row at the south and north edges, so that
-the edge rails keep their vias. The pitch is a whole number of sites and of
-M5 tracks (a multiple of 0.432 um), so that every copy's pins fall on the
-top's tracks. At RTL freeze the placement of the frozen RTL measured
-2,979 um2 of cells, taps and SRAM, 50.7% of this core (run chain_freeze in
-runs/), and the outline was kept. The resulting sizes are listed below.
+The outline follows from the placed area of the partition at RTL freeze.
+The placement of the frozen RTL measured 2,979 um2 of cells, taps and SRAM
+(run chain_freeze in runs/), so a core of 728 sites by 562 rows
+(5,965 um2) holds it at 50% utilization. A width of 728 sites keeps the
+top about twice as wide as tall. The die adds one row at the south and
+north edges, so that the edge rails keep their vias. The pitch is a whole
+number of sites and of M5 tracks (a multiple of 0.432 um), so that every
+copy's pins fall on the top's tracks. This outline, the pins, the SRAM
+placement and the grid are kept by the final revision. The resulting
+sizes are listed below.
 
 =============================================  ==============================================
 Item                                           Value
 =============================================  ==============================================
-partition die                                  39.312 x 150.12 um (728 sites, 556 rows)
-partition core                                 39.312 x 149.58 um (554 rows), 5,880 um2
+partition die                                  39.312 x 152.28 um (728 sites, 564 rows),
+                                               5,986.43 um2
+partition core                                 39.312 x 151.74 um (562 rows), 5,965 um2
 channel between partitions                     9.936 um (at most 12), no standard cells
 partition pitch                                49.248 um (912 sites, 1,026 M5 tracks)
 south strip, sample registers                  8.1 um
 north strip, register block and distribution   25.11 um
 die margin                                     4.05 um
-top die                                        about 392 x 191 um, aspect 2.05
+top die                                        about 392 x 194 um, aspect 2.03
 =============================================  ==============================================
 
 In each partition, lane 0's two SRAMs stand flush with the west edge in MY,
@@ -512,11 +614,224 @@ passes from one clock tree to another.
 14. Final revision
 ==================
 
-The final revision adds frequency tracking. For each spur, the imaginary
-part of conj(w) times its update d, both rounded to 6 bits and scaled by a
-programmable shift, accumulates into the spur's frequency word while
-tracking is enabled for the spur. Its per-chain registers (TRACK_ENABLE
-and TRACK_SHIFT) are reached over the existing configuration port. The
-base revision writes the frequency word back unchanged at the stage where
-the final revision writes it, and its outline, pins, macro placement and
-power grid carry over.
+14.1 Function
+-------------
+
+The final revision adds frequency tracking to the chain partition. For
+each spur whose tracking is enabled, the loop turns the imaginary part of
+conj(w) times d, with the weight w and its update d each rounded to 6 bits,
+into a frequency increment through a programmable rounding shift, and adds
+it to the spur's frequency word. Its purpose is to follow a spur whose
+frequency differs slightly from its clock plan entry. Sections 1 to 13
+describe the base revision and hold for the final revision unless this
+section states otherwise. This section gives the arithmetic and the
+pipeline of tracking. Its registers, the periods in which an increment is
+taken, its timing and the outcome of each reset are given in the interface
+specification, section 11.
+
+The base revision is frozen and keeps building from its own RTL. The final
+revision is a patch in eco/ that make applies to a copy of the RTL. It is
+built from the base revision's floorplan database, which fixes outline,
+pins, macro placement and power grid, and it is signed off as the variant
+``final`` of each level's configuration, with a [frozen] table on outline
+and pins. The new registers are reached over the existing configuration
+port through the chain window, so the top's RTL, the partition's ports and
+the top's ports do not change.
+
+14.2 Tracking arithmetic
+------------------------
+
+The increment of one spur in one period is formed from the values below,
+all in the formats of section 4.
+
+* w = (w_I, w_Q), the weight read in the period, 24 bits signed, and zero
+  while the spur's valid bit for the latched bank is clear (section 6.5).
+  This is the weight before its update.
+* d = (d_I, d_Q), the update of section 4.4, signed. Its magnitude is at
+  most 128 x 2,895 = 370,560 at step 0, because the largest sum of the
+  magnitudes of c and s in the sine table is 2,895, so d fits 20 bits.
+* f, the frequency word read in the period, 22 bits signed.
+* S, the chain's TRACK_SHIFT (0 to 15) latched for the period.
+
+The steps are listed below, with rnd() and sat() as defined in section 4.2.
+
+=====================  ===========================================================  ======================
+Step                   Value                                                        Range
+=====================  ===========================================================  ======================
+weight, 6 bits         W_I = sat6(rnd(w_I, 16)), W_Q = sat6(rnd(w_Q, 16))           -32 to 31
+update, 6 bits         V_I = sat6(rnd(d_I, 4)), V_Q = sat6(rnd(d_Q, 4))             -32 to 31
+detector               P = Im(conj(W) V) = W_I V_Q - W_Q V_I                        -2,016 to 2,016, 12 bits
+increment              a = rnd(P, S)                                                -2,016 to 2,016
+frequency              f' = sat22(f + a)                                            22 bits signed
+=====================  ===========================================================  ======================
+
+W is rounded from the weight's upper 16 bits, the part that weighs the
+tone. Each component is rounded on its own. A component of W is 0 while
+the same component of w lies in -32,768 to 32,767, and it saturates for
+w >= 2,064,384 and w < -2,129,920. A component of V is 0 for d in -8 to 7,
+and it saturates for d >= 504 and d < -520. The sum f + a needs 23 bits
+before it saturates.
+
+Using the weight before its update loses nothing, because
+Im(conj(w + d) d) = Im(conj(w) d) in exact arithmetic. Only the
+roundings differ, and w is available in the same stage as d.
+
+The phase write-back of the same period uses the frequency word that was
+read, phase' = (phase + 4 f) mod 2^24, so f' first advances the phase in
+the next period.
+
+A test can use the following example of one spur in one period. The
+stored tone is table index 0x150 (c_old = -970, s_old = 1,802), the step
+shift is 6, e(n) = (-4, 6), w = (1,234,567, -876,543), f = 10,000, the
+phase read is 0x200000 and S = 3.
+
+======================================  ==================================================
+Quantity                                Value
+======================================  ==================================================
+update sums                             e_I c + e_Q s = 14,692, e_Q c - e_I s = 1,388
+update d                                rnd(14,692, 6) = 230, rnd(1,388, 6) = 22
+new weight w'                           (1,234,797, -876,521)
+W                                       rnd(1,234,567, 16) = 19, rnd(-876,543, 16) = -13
+V                                       rnd(230, 4) = 14, rnd(22, 4) = 1
+P                                       19 x 1 - (-13) x 14 = 201
+a                                       rnd(201, 3) = 25
+f'                                      10,025
+phase written back                      0x200000 + 4 x 10,000 = 0x209C40
+plan entry read back                    low word 0x29209C40, high word 0x00000027
+phase read by the next period           0x209C40
+phase written back by the next period   0x209C40 + 4 x 10,025 = 0x2138E4
+======================================  ==================================================
+
+With the weight negated, P = -201 and a = rnd(-201, 3) = -25. With
+f = 2,097,140 and a = 25, f' saturates at 2,097,151.
+
+14.3 Pipeline
+-------------
+
+The tracking path runs beside the weight update and the tone multiply of
+each slot. Its stages are listed below. A stage is named by the registers
+that it loads, counted from the SRAM read at stage 0, as in the RTL.
+
+=======  ==========================================================================
+Stage    Registers of the tracking path
+=======  ==========================================================================
+1        frequency word, with the plan entry, then carried to stage 6
+4        w (the weight before the weight add) and d, in the weight update
+5        W and V, each rounded and saturated to 6 bits
+6        P plus the rounding bias 2^(S-1)
+7        f', or the host's word, with the phase in the write-back registers
+=======  ==========================================================================
+
+The rounding rnd(P, S) is split over two stages. Stage 6 adds the bias
+2^(S-1), or 0 for S = 0, to P in the same adder as the two 6 x 6
+products, which gives a 16-bit value, and stage 7 shifts that value right
+by S. For S of 12 to 15 the biased value is positive and below 2^S, so the
+shift gives 0 without a case of its own. The logic into stage 7 then holds
+only the 4-level shifter, the 23-bit add, the saturation and the host word
+select, and the write-back stays at stage 7 as in the base revision.
+
+The plan SRAM has one write port, and each slot makes one write-back per
+period at stage 7. The frequency field's mask is set for a host write,
+merged or direct, and for a slot that tracks, and is clear otherwise, so
+an untracked word is never rewritten. A slot tracks when it adapts its
+weight and its TRACK_ENABLE bit is set in the period's latched copy. It
+adapts when its spur is enabled, adaptation is allowed for the chain and
+the lane, and no host weight write is merged into it. Phase and frequency
+of one slot land in the same write. A merged host plan write selects the
+host's word for stage 7, so the increment of that period is discarded. The
+host access rules of section 8 use the same stages as in the base
+revision, so a direct write still waits while a write-back to its entry is
+in flight, and an increment formed from an older frequency word never
+overwrites it.
+
+TRACK_ENABLE and TRACK_SHIFT are latched at each period start with the
+spur enables (section 6.1). Each slot carries its tracking flag down the
+pipeline. The sequencer keeps the latched shift once for each period
+parity, as the rounded residual is kept, so that the last slots of a
+period use their own period's shift in the stages that overlap the next
+period. The new registers take the chain's synchronous reset like those
+beside them, and the new pipeline flops are qualified by the slot valid
+bits, so the minimum reset lengths of the interface specification,
+section 8, cover them.
+
+14.4 Verification
+-----------------
+
+The loop's stability awaits the approval of the modem systems team, and
+this specification claims nothing about it, nor about how fast or how
+closely a tracked spur settles. The final revision's bench compares every
+output sample and every entry read with the reference model, bit for bit,
+and checks the arithmetic of section 14.2 and the rules of the interface
+specification, section 11, not the loop's performance.
+
+Every run of the base revision's bench is repeated on the final revision
+with every TRACK_ENABLE bit at 0, and must give the base revision's
+result. The only difference expected is the response at chain offsets
+0x00C and 0x010, which the base revision answers SLVERR. The runs that
+cover tracking are listed below.
+
+=====================  ================================================================
+Run                    Content
+=====================  ================================================================
+track_basic            one tracked spur with adaptation running, including the worked
+                       example of section 14.2
+track_disabled         TRACK_SHIFT set with TRACK_ENABLE at 0, and a spur that is
+                       tracked but not enabled
+track_shift            every TRACK_SHIFT setting of the table below, and 12 to 15
+track_saturate         frequency words at both limits
+track_gain             gain steps and freezes while tracking, one enable across banks
+track_swap             plan swaps and swaps back, with both buffers tracked
+track_lane_gating      lanes gated off and on in mid-traffic, also off for one period
+track_overrun          overruns between tracked periods, and the period of the first
+                       moved tone
+track_registers        read-back, unused bits, the periods a write applies to, and the
+                       revision probe during and right after a core reset
+track_host_writes      merged and direct plan and weight writes to tracked entries,
+                       also with every TRACK_ENABLE bit at 0
+track_host_reads       reads of tracked entries in mid-traffic
+track_reset            each reset alone and both together at their minimum lengths in
+                       mid-period, from a random start state, with a TRACK_ENABLE and
+                       a TRACK_SHIFT access in the first cycle after each reset ends
+=====================  ================================================================
+
+The settings that these runs use are listed below.
+
+=============================  =================================================================
+Setting                        Values
+=============================  =================================================================
+TRACK_SHIFT                    0, 4, 8 and 15
+step shift                     2, 4 and 6
+FREEZE_PERIODS                 2 and 5
+spur amplitude                 1,024 and 4,096 (16-bit samples)
+spur offset from its word      +64 and -200 frequency LSB
+frequency word at a limit      2,097,100 with offset +64, and -2,097,100 with offset -64
+tracked spurs                  one spur, and 16 spurs of 1,024 with TRACK_ENABLE = 0x5A5A
+events in mid-run              gain step, plan swap, merged host plan and weight writes, lane
+                               gated off and on, core reset, register reset, both resets
+=============================  =================================================================
+
+14.5 Area and timing
+--------------------
+
+The requirements estimate the drop at about 8% of the partition's logic.
+At the frozen placement the partition holds 2,643 um2 of cells and taps
+beside 336 um2 of SRAM in a core of 5,880 um2. 8% more logic gives about
+2,855 um2 of cells and taps, which with the SRAM fills about 54% of the
+unchanged core. The project's synthesis of the final revision counts
+20,758 cells against 19,617 for the base revision. The 1,141 added cells
+include 233 flops, 110 of which carry the frequency word from stage 1 to
+stage 6, and they add 155 um2 (6.4%) to the 2,430 um2 of standard cells.
+Added to the frozen placement, they give about 2,800 um2 of cells and taps,
+which with the SRAM fills about 53% of the core. These figures are
+estimates until the final revision is placed.
+
+The tracking stages 5 to 7 run beside the weight add of stage 5 and the
+tone multiply of stages 6 and 7, and end in the write-back that stage 7
+already makes. The slot depth D stays at 10 and the write-back at stage 7,
+so the tone sum, the two-sample adaptation delay, the latency and the
+cycles of every host access do not change. None of the three spare cycles
+of section 5.2 is used, and they remain for wire stages. In the
+synthesized netlist at SS, with ideal clocks and no wires, the path into
+stage 7 arrives at 662 ps with 289 ps of slack, and the path into stage 6
+has 298 ps, about as much as the weight add into stage 5 (303 ps). These
+figures are estimates until placement.

@@ -4,22 +4,36 @@
 
 include = "signoff/spur_canceller.limits.toml"
 name    = "spur_canceller-$variant"
-design  = "designs/spur_canceller.json"
+design  = "$description"
 
 # The top's decks and timing read eight partitions flat, so each tool gets
 # three times its usual time.
 patience = 3
 
 # build names the folder of the layout, so that a trial can be judged
-# with -D build=FOLDER.
+# with -D build=FOLDER. The final revision is judged with -D variant=final,
+# and build, description and chain naming build/spur_canceller_final,
+# designs/spur_canceller_final.json (which make final_src writes) and
+# build/spur_chain_final (make signoff_top_final).
 [vars]
-variant = "base"
-build   = "build/spur_canceller"
+variant     = "base"
+build       = "build/spur_canceller"
+description = "designs/spur_canceller.json"
+chain       = "build/spur_chain"
+floorplan   = "build/spur_canceller/2_floorplan.odb"
 
 [files]
 synth = "$build/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
+
+# Both revisions keep the base's outline and pins, so each is held to the
+# base's floorplan. A new netlist moves every cell and signal via, which
+# placement and layers would count too, so the partitions, taps and grid
+# are held by make same_floorplan_final.
+[frozen]
+start = "$floorplan"
+keep  = ["outline", "pins", "pin_order"]
 
 # ===========================================================================
 # Modes
@@ -52,9 +66,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "spur_chain"
-lef  = "build/spur_chain/spur_chain.lef"
-gds  = "build/spur_chain/6_final.gds"
-lib  = { slow = "build/spur_chain/spur_chain_slow.lib", typical = "build/spur_chain/spur_chain_typ.lib", fast = "build/spur_chain/spur_chain_fast.lib" }
+lef  = "$chain/spur_chain.lef"
+gds  = "$chain/6_final.gds"
+lib  = { slow = "$chain/spur_chain_slow.lib", typical = "$chain/spur_chain_typ.lib", fast = "$chain/spur_chain_fast.lib" }
 
 # ===========================================================================
 # Crossings

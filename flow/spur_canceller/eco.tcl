@@ -203,22 +203,45 @@ if {$mode eq "func"} {
         tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]
     }
 
-    proc add_stage {head name} {
+    # A stage is added or removed at the tail of its chain, next to the
+    # registers. Edited at the head, the tap's long drop down the channel
+    # lost its extracted parasitics, and every trial read 30 ps early.
+    proc add_stage {tail name} {
         set block [ord::get_db_block]
-        set input_net [[$head findITerm A] getNet]
+        set output_net [[$tail findITerm Y] getNet]
         set buffer [odb::dbInst_create $block $::stage_master $name]
-        set output_net [odb::dbNet_create $block "${name}_y"]
-        $output_net setSigType CLOCK
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect $output_net
-        [$buffer findITerm A] connect $input_net
-        [$buffer findITerm Y] connect $output_net
-        $buffer setLocation {*}[$head getLocation]
+        set new_net [odb::dbNet_create $block "${name}_y"]
+        $new_net setSigType CLOCK
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $tail && [$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+        }
+        [$buffer findITerm A] connect $output_net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation {*}[$tail getLocation]
         $buffer setPlacementStatus PLACED
         return $buffer
     }
 
-    # Moves: add a stage at the head, remove the head stage, or swap an LVT
+    # Stage nearest the registers: the one that drives no other stage
+    proc chain_tail {stages} {
+        foreach stage $stages {
+            set drives_stage 0
+            foreach iterm [[[$stage findITerm Y] getNet] getITerms] {
+                if {[$iterm getInst] ne $stage && [$iterm getInst] in $stages} {
+                    set drives_stage 1
+                }
+            }
+            if {!$drives_stage} {
+                return $stage
+            }
+        }
+        utl::error FLW 971 "no tail in the chain [lmap stage $stages {$stage getName}]"
+    }
+
+    # Moves: add a stage at the tail, remove the tail stage, or swap an LVT
     # stage to one of its twins. Each is tried and undone, and the best one
     # is kept while the worse corner's error falls.
     dict for {index pins} $stage_chains {
@@ -253,15 +276,17 @@ if {$mode eq "func"} {
             foreach trial $trials {
                 switch $trial {
                     add {
-                        set buffer [add_stage [lindex $stages end] "clock_delay${index}_$next"]
+                        set buffer [add_stage [chain_tail $stages] "clock_delay${index}_$next"]
                         set trial_errors [chain_error $pins $targets]
                         unbuffer $buffer
                     }
                     remove {
-                        set saved [unbuffer [lindex $stages end]]
+                        set tail [chain_tail $stages]
+                        set position [lsearch -exact $stages $tail]
+                        set saved [unbuffer $tail]
                         set trial_errors [chain_error $pins $targets]
                         rebuffer $saved
-                        set stages [lreplace $stages end end [[ord::get_db_block] findInst [lindex $saved 0]]]
+                        set stages [lreplace $stages $position $position [[ord::get_db_block] findInst [lindex $saved 0]]]
                     }
                     default {
                         $lvt swapMaster [dict get $twins $trial]
@@ -279,12 +304,13 @@ if {$mode eq "func"} {
             }
             switch $best {
                 add {
-                    lappend stages [add_stage [lindex $stages end] "clock_delay${index}_$next"]
+                    lappend stages [add_stage [chain_tail $stages] "clock_delay${index}_$next"]
                     incr next
                 }
                 remove {
-                    unbuffer [lindex $stages end]
-                    set stages [lrange $stages 0 end-1]
+                    set tail [chain_tail $stages]
+                    unbuffer $tail
+                    set stages [lsearch -all -inline -not -exact $stages $tail]
                 }
                 default {
                     $lvt swapMaster [dict get $twins $best]

@@ -103,3 +103,14 @@ set clock_edge    [lmap x [list [expr {$die_mid - $clock_half}] [expr {$die_mid 
 set_io_pin_constraint -pin_names $registers -region top:[join $register_edge -]
 set_io_pin_constraint -pin_names $clocks -region top:[join $clock_edge -]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# The flow's placement step runs the pin placer again, which reordered the
+# register block's pins after global placement. Every pin is fixed here,
+# and the region constraints are cleared, since the placer stops on a
+# region whose pins are all fixed.
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus FIRM
+    }
+}
+clear_io_pin_constraints

@@ -1,0 +1,115 @@
+{
+  "top": "spur_canceller",
+  "files": [
+    "build/final/src/rtl/axi_slave.v",
+    "build/final/src/rtl/chain_bridge.v",
+    "build/final/src/rtl/chain_config.v",
+    "build/final/src/rtl/chain_lane.v",
+    "build/final/src/rtl/chain_sequencer.v",
+    "build/final/src/rtl/clock_gate.v",
+    "build/final/src/rtl/clock_mux.v",
+    "build/final/src/rtl/gain_port_regs.v",
+    "build/final/src/rtl/global_regs.v",
+    "build/final/src/rtl/lms_lane.v",
+    "build/final/src/rtl/nco_lane.v",
+    "build/final/src/rtl/reset_sync.v",
+    "build/final/src/rtl/sample_path.v",
+    "build/final/src/rtl/sample_port_regs.v",
+    "build/final/src/rtl/sine_rom.v",
+    "build/final/src/rtl/spur_canceller.v",
+    "build/final/src/rtl/spur_chain.v",
+    "build/final/src/rtl/sram_1r1w_32x46.v",
+    "build/final/src/rtl/sram_1r1w_64x64.v",
+    "build/final/src/rtl/tone_lookup.v",
+    "build/final/src/rtl/tone_sum.v",
+    "build/final/src/rtl/track_lane.v",
+    "build/final/src/rtl/weight_lane.v",
+    "build/final/src/rtl/weight_valid.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "spur_canceller_tb",
+    "files": [
+      "build/final/src/tb/spur_bench_pkg.sv",
+      "build/final/src/tb/spur_canceller_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/final/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=model_vectors",
+      "+test=gain",
+      "+test=plan_swap",
+      "+test=lane_gating",
+      "+test=host_writes",
+      "+test=axi",
+      "+test=overrun",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets",
+      "+test=test_clock"
+    ]
+  },
+  "spec": "build/final/src/doc/plan.rst",
+  "model": "build/final/src/model/spur_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_32x46",
+      "model": "build/final/src/models/fakeregfile_32x46.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "build/final/src/models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "spur_chain",
+      "model": "build/final/src/rtl/spur_chain.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/spur_canceller/config.mk",
+    "sdc": [
+      "constraints/spur_canceller_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chain_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
