@@ -68,16 +68,16 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=model_vectors",
-      "+test=gain",
-      "+test=plan_swap",
-      "+test=lane_gating",
-      "+test=host_writes",
-      "+test=axi",
-      "+test=overrun",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=both_resets",
+      "+test=model_vectors,track_basic",
+      "+test=gain,track_gain",
+      "+test=plan_swap,track_swap",
+      "+test=lane_gating,track_lane_gating",
+      "+test=host_writes,track_host_writes,track_host_reads",
+      "+test=axi,track_registers",
+      "+test=overrun,track_overrun,track_saturate",
+      "+test=core_reset,track_reset",
+      "+test=reg_reset,track_shift",
+      "+test=both_resets,track_disabled",
       "+test=test_clock"
     ]
   },

@@ -10,6 +10,7 @@ BANKS = 4
 BUFFERS = 2
 MIN_PERIOD_CYCLES = 16
 CONTROL_RESET = 0x00000200
+REVISIONS = ("base", "final")
 
 
 # ---------------------------------------------------------------------------
@@ -45,6 +46,15 @@ def weight_update(error, tone, step):
     delta_i = rnd(error_i * cosine + error_q * sine, step)
     delta_q = rnd(error_q * cosine - error_i * sine, step)
     return delta_i, delta_q
+
+
+def tracking_increment(weight, delta, shift):
+    """Frequency increment of the final revision, with W and V rounded to 6 bits."""
+    weight_i = sat(rnd(weight[0], 16), 6)
+    weight_q = sat(rnd(weight[1], 16), 6)
+    update_i = sat(rnd(delta[0], 4), 6)
+    update_q = sat(rnd(delta[1], 4), 6)
+    return rnd(weight_i * update_q - weight_q * update_i, shift)
 
 
 def lane_product(weight, tone):
@@ -125,8 +135,11 @@ def unpack_weight(word):
 
 class SpurChain:
 
-    def __init__(self, lanes=1):
+    def __init__(self, lanes=1, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision}")
         self.lanes = lanes
+        self.tracking = revision == "final"
         self.spurs = SLOTS * lanes
         self.plan = [[(0, 0)] * self.spurs for _ in range(BUFFERS)]
         self.weight = [[(0, 0, 0)] * self.spurs for _ in range(BANKS)]
@@ -140,6 +153,10 @@ class SpurChain:
         self.spur_enable = 0
         self.enabled = 0
         self.control = CONTROL_RESET
+        self.track_enable = 0
+        self.track_shift = 0
+        self.tracked = 0
+        self.period_shift = 0
         self.overrun_flag = 0
         self.bank = 0
         self.buffer = 0
@@ -166,6 +183,10 @@ class SpurChain:
         elif name == "STATUS":
             if value & 1:
                 self.overrun_flag = 0
+        elif name == "TRACK_ENABLE" and self.tracking:
+            self.track_enable = value & ((1 << self.spurs) - 1)
+        elif name == "TRACK_SHIFT" and self.tracking:
+            self.track_shift = value & 0xF
         else:
             raise KeyError(name)
 
@@ -179,6 +200,10 @@ class SpurChain:
                     | (self.bank << 2)
                     | (self.buffer << 4)
                     | (int(self.frozen) << 5))
+        if name == "TRACK_ENABLE" and self.tracking:
+            return self.track_enable
+        if name == "TRACK_SHIFT" and self.tracking:
+            return self.track_shift
         raise KeyError(name)
 
     @property
@@ -269,6 +294,8 @@ class SpurChain:
 
     def _start_period(self):
         self.enabled = self.spur_enable
+        self.tracked = self.track_enable
+        self.period_shift = self.track_shift
         restart_freeze = False
 
         if self.pending_gain is not None:
@@ -322,29 +349,34 @@ class SpurChain:
             tone_old = self.tone_store[parity][spur]
             tone_new = nco_tone(phase)
             self.tone_store[parity][spur] = tone_new
-            if (self.buffer, spur) in self.pending_plan:
-                self.plan[self.buffer][spur] = self.pending_plan[(self.buffer, spur)]
-            else:
-                self.plan[self.buffer][spur] = (advance_phase(phase, frequency), frequency)
+            increment = 0
 
             # weight update
             host_entry = self.pending_weight.get((self.bank, spur))
             if host_entry is not None:
                 self.weight[self.bank][spur] = host_entry
                 self.valid[self.bank][spur] = True
-            if not (self.enabled >> spur) & 1:
-                continue
-            weight_i, weight_q, step_state = self.weight[self.bank][spur]
-            if not self.valid[self.bank][spur]:
-                weight_i, weight_q = 0, 0
-            if host_entry is None and not (self.frozen or lane_frozen):
-                delta_i, delta_q = weight_update(error, tone_old, step_state & 0xF)
-                weight_i = sat(weight_i + delta_i, 24)
-                weight_q = sat(weight_q + delta_q, 24)
-                self.weight[self.bank][spur] = (weight_i, weight_q, step_state)
-                self.valid[self.bank][spur] = True
+            if (self.enabled >> spur) & 1:
+                weight_i, weight_q, step_state = self.weight[self.bank][spur]
+                if not self.valid[self.bank][spur]:
+                    weight_i, weight_q = 0, 0
+                if host_entry is None and not (self.frozen or lane_frozen):
+                    delta = weight_update(error, tone_old, step_state & 0xF)
+                    if (self.tracked >> spur) & 1:
+                        increment = tracking_increment((weight_i, weight_q), delta, self.period_shift)
+                    weight_i = sat(weight_i + delta[0], 24)
+                    weight_q = sat(weight_q + delta[1], 24)
+                    self.weight[self.bank][spur] = (weight_i, weight_q, step_state)
+                    self.valid[self.bank][spur] = True
 
-            # product into the tone sum half of y(n+2)
-            product_i, product_q = lane_product((weight_i, weight_q), tone_new)
-            self.tone_sum[parity][0] += product_i
-            self.tone_sum[parity][1] += product_q
+                # product into the tone sum half of y(n+2)
+                product_i, product_q = lane_product((weight_i, weight_q), tone_new)
+                self.tone_sum[parity][0] += product_i
+                self.tone_sum[parity][1] += product_q
+
+            # plan write-back, which a merged host entry replaces whole
+            if (self.buffer, spur) in self.pending_plan:
+                self.plan[self.buffer][spur] = self.pending_plan[(self.buffer, spur)]
+            else:
+                self.plan[self.buffer][spur] = (advance_phase(phase, frequency),
+                                                sat(frequency + increment, 22))

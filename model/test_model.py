@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spur_model import (QUARTER_TABLE, SpurChain, lane_product, nco_tone, pack_plan,
                         pack_weight, residual_error, rnd, sat, table_cosine, table_sine,
-                        unpack_plan, unpack_weight, weight_update)
+                        tracking_increment, unpack_plan, unpack_weight, weight_update)
 
 SAMPLE_CYCLES = 16
 PLAN_FREQUENCIES = [round((-29.1e6 + s * 1.874e6 + s * s * 1370) / 61.44e6 * 2 ** 22)
@@ -350,6 +350,228 @@ def test_host_write_merged():
     expect(chain.read_weight(2, 5) == (5, 6, 3), "direct write lost")
     expected = lane_product((1 << 20, -(1 << 20)), state.tone_store[0][5])
     expect(chain.tone_sum[0] == list(expected), "product does not use the host weight")
+
+
+# ---------------------------------------------------------------------------
+# Frequency tracking (final revision)
+# ---------------------------------------------------------------------------
+
+EXAMPLE_INDEX = 0x150
+EXAMPLE_ERROR_RESIDUAL = (-1024, 1536)
+
+
+def tracking_chain(spurs=(0,), weight=(1234567, -876543), plan=(0x200000, 10000), step=6, shift=3,
+                   tracked=None):
+    """Chain in mid-traffic with the state of the specification's worked example.
+
+    The tone store and tone sum are set directly, so that one sample gives a
+    chosen residual against a chosen stored tone.
+    """
+    chain = SpurChain(revision="final")
+    for spur in range(chain.spurs):
+        chain.write_plan(0, spur, *plan)
+        chain.write_weight(0, spur, *weight, step)
+    chain.write_register("CONTROL", 2 << 8)
+    chain.write_register("SPUR_ENABLE", sum(1 << spur for spur in spurs))
+    chain.write_register("TRACK_SHIFT", shift)
+    chain.write_register("TRACK_ENABLE", sum(1 << spur for spur in (spurs if tracked is None else tracked)))
+    chain.awaiting_first_gain = False
+    chain.lane_run = [3] * chain.lanes
+    chain.last_period_cycle = 0
+    for parity in range(2):
+        chain.tone_store[parity] = [nco_tone(EXAMPLE_INDEX << 14)] * chain.spurs
+        chain.tone_sum[parity] = [0, 0]
+    return chain
+
+
+def test_tracking_worked_example():
+    tone = nco_tone(EXAMPLE_INDEX << 14)
+    expect(tone == (-970, 1802), f"stored tone {tone}")
+    error = tuple(residual_error(value) for value in EXAMPLE_ERROR_RESIDUAL)
+    expect(error == (-4, 6), f"e(n) {error}")
+    delta = weight_update(error, tone, 6)
+    expect(delta == (230, 22), f"update {delta}")
+    expect(tracking_increment((1234567, -876543), delta, 3) == 25, "increment of the example")
+    expect(tracking_increment((-1234567, 876543), delta, 3) == -25, "increment with the weight negated")
+
+    chain = tracking_chain()
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+    expect(chain.read_weight(0, 0) == (1234797, -876521, 6), f"new weight {chain.read_weight(0, 0)}")
+    expect(chain.read_plan(0, 0) == (0x209C40, 10025), f"plan entry {chain.read_plan(0, 0)}")
+    word = pack_plan(*chain.read_plan(0, 0))
+    expect((word & 0xFFFFFFFF, word >> 32) == (0x29209C40, 0x27), f"plan words {word:016x}")
+    chain.write_register("TRACK_ENABLE", 0)
+    chain.sample(0, 0, 32)
+    expect(chain.read_plan(0, 0)[0] == 0x2138E4, f"next write-back phase {chain.read_plan(0, 0)[0]:06x}")
+
+
+def test_tracking_rounding_limits():
+    # W is rounded from w / 2^16, V from d / 2^4, each saturated to 6 bits.
+    cases = [((32767, 0), (0, 16), 0), ((32768, 0), (0, 16), 1), ((-32768, 0), (0, 16), 0),
+             ((-32769, 0), (0, 16), -1), ((2064383, 0), (0, 16), 31), ((2064384, 0), (0, 16), 31),
+             ((2 ** 23 - 1, 0), (0, 16), 31), ((-2129920, 0), (0, 16), -32), ((-2 ** 23, 0), (0, 16), -32),
+             ((65536, 0), (0, 7), 0), ((65536, 0), (0, 8), 1), ((65536, 0), (0, -8), 0),
+             ((65536, 0), (0, -9), -1), ((65536, 0), (0, 503), 31), ((65536, 0), (0, 10 ** 5), 31),
+             ((65536, 0), (0, -520), -32), ((65536, 0), (0, -521), -32), ((65536, 0), (0, -10 ** 5), -32)]
+    for weight, delta, expected in cases:
+        value = tracking_increment(weight, delta, 0)
+        expect(value == expected, f"w {weight} d {delta}: increment {value}, expected {expected}")
+    expect(tracking_increment((0, 2 ** 23 - 1), (10 ** 5, 0), 0) == -31 * 31, "W_Q V_I term")
+    expect(tracking_increment((-2 ** 23, -2 ** 23), (10 ** 5, -10 ** 5), 0) == 2016, "largest P")
+    expect(tracking_increment((-2 ** 23, -2 ** 23), (-10 ** 5, 10 ** 5), 0) == -2016, "most negative P")
+    lowest = min(tracking_increment((wi, wq), (di, dq), 0)
+                 for wi in (-2 ** 23, 2 ** 23 - 1) for wq in (-2 ** 23, 2 ** 23 - 1)
+                 for di in (-10 ** 5, 10 ** 5) for dq in (-10 ** 5, 10 ** 5))
+    highest = max(tracking_increment((wi, wq), (di, dq), 0)
+                  for wi in (-2 ** 23, 2 ** 23 - 1) for wq in (-2 ** 23, 2 ** 23 - 1)
+                  for di in (-10 ** 5, 10 ** 5) for dq in (-10 ** 5, 10 ** 5))
+    expect((lowest, highest) == (-2016, 2016), f"detector range {lowest} to {highest}")
+
+
+def test_tracking_shift():
+    weight = (-2 ** 23, -2 ** 23)
+    delta = (10 ** 5, -10 ** 5)
+    expected = {0: 2016, 1: 1008, 4: 126, 8: 8, 11: 1, 12: 0, 15: 0}
+    for shift, value in expected.items():
+        got = tracking_increment(weight, delta, shift)
+        expect(got == value, f"S={shift}: increment {got}, expected {value}")
+        got = tracking_increment(weight, (-delta[0], -delta[1]), shift)
+        expect(got == -value, f"S={shift}: negative increment {got}, expected {-value}")
+    # halves round up: 3 / 2 gives 2, -3 / 2 gives -1
+    expect(tracking_increment((65536 * 3, 0), (0, 16), 1) == 2, "rnd(3, 1)")
+    expect(tracking_increment((65536 * 3, 0), (0, -16), 1) == -1, "rnd(-3, 1)")
+    for shift in range(12, 16):
+        for product in range(-2016, 2017):
+            expect(rnd(product, shift) == 0, f"S={shift} P={product}")
+
+    # the latched shift of the period applies
+    for shift, increment in ((0, 201), (3, 25), (4, 13), (8, 1), (12, 0)):
+        chain = tracking_chain(shift=shift)
+        chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+        expect(chain.read_plan(0, 0)[1] == 10000 + increment, f"S={shift}: word {chain.read_plan(0, 0)[1]}")
+
+
+def test_tracking_saturates():
+    for frequency, weight, limit in ((2097140, (1234567, -876543), 2 ** 21 - 1),
+                                     (-2097140, (-1234567, 876543), -2 ** 21)):
+        chain = tracking_chain(plan=(0x200000, frequency), weight=weight, shift=0)
+        chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+        expect(chain.read_plan(0, 0)[1] == limit, f"word {chain.read_plan(0, 0)[1]}, expected {limit}")
+        expect(chain.read_plan(0, 0)[0] == (0x200000 + 4 * frequency) & 0xFFFFFF, "phase of the read word")
+    expect(sat(2097140 + 25, 22) == 2097151, "the specification's saturation example")
+
+
+def test_tracking_conditions():
+    # disabled, not enabled, frozen, lane frozen, invalid weight: the word is kept
+    variants = {"tracking off": dict(tracked=()), "spur off": dict(spurs=(1,), tracked=(0,))}
+    for name, arguments in variants.items():
+        chain = tracking_chain(**arguments)
+        chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+        expect(chain.read_plan(0, 0) == (0x209C40, 10000), f"{name}: plan entry {chain.read_plan(0, 0)}")
+
+    chain = tracking_chain()
+    chain.gain_event(0)
+    for index in range(2):
+        chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16 * (index + 1))
+        expect(chain.read_plan(0, 0)[1] == 10000, f"frozen period {index} tracked")
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 48)
+    expect(chain.read_plan(0, 0)[1] != 10000, "no increment after the freeze")
+
+    chain = tracking_chain()
+    chain.lane_run = [0]
+    for index in range(2):
+        chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16 * (index + 1))
+    expect(chain.read_plan(0, 0)[1] == 10000, "tracked in the first two periods of a lane run")
+
+    chain = tracking_chain()
+    chain.valid[0][0] = False
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+    expect(chain.read_plan(0, 0)[1] == 10000, "tracked on an invalid weight")
+    expect(chain.read_weight(0, 0) == (230, 22, 6), "the adapted weight did not set the valid bit")
+
+    # merged host writes: the host's plan entry wins, a host weight stops the increment
+    chain = tracking_chain()
+    chain.write_plan(0, 0, 0x123456, -777, in_traffic=True)
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+    expect(chain.read_plan(0, 0) == (0x123456, -777), f"merged plan entry {chain.read_plan(0, 0)}")
+    chain = tracking_chain()
+    chain.write_weight(0, 0, 1234567, -876543, 6, in_traffic=True)
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+    expect(chain.read_plan(0, 0)[1] == 10000, "tracked in the period of a merged weight")
+
+    # an overrun starts no period
+    chain = tracking_chain()
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 15)
+    expect(chain.read_plan(0, 0) == (0x200000, 10000), "an overrun changed the plan entry")
+
+
+def test_tracking_registers_and_reset():
+    chain = SpurChain(revision="final")
+    expect(chain.read_register("TRACK_ENABLE") == 0 and chain.read_register("TRACK_SHIFT") == 0, "reset values")
+    chain.write_register("TRACK_ENABLE", 0xFFFFFFFF)
+    chain.write_register("TRACK_SHIFT", 0xFFFFFFFF)
+    expect(chain.read_register("TRACK_ENABLE") == 0xFFFF, "unused TRACK_ENABLE bits")
+    expect(chain.read_register("TRACK_SHIFT") == 0xF, "unused TRACK_SHIFT bits")
+
+    chain = tracking_chain()
+    chain.sample(*EXAMPLE_ERROR_RESIDUAL, 16)
+    chain.reset()
+    expect(chain.read_register("TRACK_ENABLE") == 0 and chain.read_register("TRACK_SHIFT") == 0,
+           "core reset kept the tracking registers")
+    expect(chain.read_plan(0, 0) == (0x209C40, 10025), "core reset changed the tracked word")
+
+    base = SpurChain()
+    for name in ("TRACK_ENABLE", "TRACK_SHIFT"):
+        try:
+            base.read_register(name)
+        except KeyError:
+            pass
+        else:
+            raise AssertionError(f"the base revision has {name}")
+
+
+def test_tracking_off_matches_base():
+    # With every enable at 0 the final revision is the base revision
+    outputs = []
+    for revision in ("base", "final"):
+        chain = SpurChain(revision=revision)
+        for spur in range(16):
+            chain.write_plan(0, spur, (spur * 0x2A3D71) & 0xFFFFFF, PLAN_FREQUENCIES[spur])
+            chain.write_weight(0, spur, 0, 0, 2)
+        chain.write_register("CONTROL", 2 << 8)
+        chain.write_register("SPUR_ENABLE", 0xFFFF)
+        if revision == "final":
+            chain.write_register("TRACK_SHIFT", 0)
+        chain.gain_event(0)
+        powers = run_samples(chain, {spur: 1000 for spur in range(16)}, 200)
+        outputs.append((powers, chain.plan, chain.weight))
+    expect(outputs[0] == outputs[1], "final revision without tracking differs from the base")
+
+
+def test_tracking_follows_offset():
+    # A spur 200 LSB below its word: the word moves down and the residual falls
+    results = {}
+    for tracked in (False, True):
+        chain = SpurChain(revision="final")
+        frequency = PLAN_FREQUENCIES[3]
+        chain.write_plan(0, 3, 0, frequency)
+        chain.write_weight(0, 3, 4096 * 256, 0, 2)
+        chain.write_register("CONTROL", 2 << 8)
+        chain.write_register("SPUR_ENABLE", 1 << 3)
+        chain.write_register("TRACK_SHIFT", 4)
+        chain.write_register("TRACK_ENABLE", int(tracked) << 3)
+        chain.gain_event(0)
+        powers = []
+        for index in range(300):
+            angle = 2 * math.pi * ((frequency - 200) * index - 2 * frequency) / 2 ** 22
+            x_i, x_q = round(4096 * math.cos(angle)), round(4096 * math.sin(angle))
+            r_i, r_q = chain.sample(x_i, x_q, index * SAMPLE_CYCLES)
+            powers.append(r_i * r_i + r_q * r_q)
+        results[tracked] = (chain.read_plan(0, 3)[1] - frequency, sum(powers[-100:]) / 100)
+    offset, power = results[True]
+    expect(results[False][0] == 0, "untracked word moved")
+    expect(offset < 0 and abs(offset + 200) < 200, f"tracked word moved by {offset}")
+    expect(power < results[False][1] / 4, f"residual power {power:.0f} tracked, {results[False][1]:.0f} untracked")
 
 
 # ---------------------------------------------------------------------------

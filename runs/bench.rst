@@ -78,3 +78,42 @@ read. The run now posts that read after the resets' first edge. It passed
 from starts of zeros, ones and three seeds on the RTL, and
 ``--only gatesim`` on the top then passed 24 of 25 items; the one failure
 was the pending row that no longer had a miss under it, which was removed.
+
+5. Survivors of the partition's run
+===================================
+
+The partition's sign-off run of chain_close passed both mutant bars
+(86.7% and 85.0%) with seven survivors. Each was applied by hand to a
+copy of the RTL and run through the twelve runs, where all seven
+survived as in sign-off:
+
+::
+
+    survivor 3 (all): rtl/chain_config.v:132: 'state == READ' stuck at 0 ... u_config.entry_busy
+    survivor 12 (all): rtl/clock_gate.v:13: g_lane[0].u_lane.u_gate.test_enable inverted at pin SE of ...u_icg
+    survivor 19 (all): rtl/chain_lane.v:246: g_lane[0].u_lane.stage_valid[1] inverted ... plan_old_in_flight
+    survivor 26 (all): rtl/chain_lane.v:290: g_lane[0].u_lane.stage_tag[0] stuck at 0 ... weight_old_in_flight
+    survivor 91 (control): rtl/chain_lane.v:119: 'issue_host & ~host_weight' stuck at 1 ... plan_read_enable
+    survivor 97 (control): rtl/chain_sequencer.v:169: u_sequencer.slot_index[1] inverted
+    survivor 109 (control): rtl/chain_config.v:284: u_config.answer_done stuck at 1 ... cfg_rsp_rdata
+
+Survivor 26 blocks a direct weight write in every period of one parity,
+so with samples 16 and 17 cycles apart in turn the write waits until the
+stream stops, 350 to 380 cycles after its handshake, against the 128-cycle
+bound of a chain access. ``test=host_writes`` now has a check of that
+stream (``host_direct_write_time``), which requires each write to be
+answered within 136 cycles and fails on the mutant. The RTL answers in 12
+to 37 cycles at the chain.
+
+The other six change no outcome that the specification fixes, and stay
+listed. Survivor 3 can close an idle lane's gate in a read's single READ
+cycle, which delays that read's response within the 128-cycle bound.
+Survivor 12 holds the lane clock running in functional mode, which
+changes power only, and in shift it would show at the netlist's scan
+outputs, which the scan shift simulation drives. Survivor 19 delays a
+direct plan write by up to 3 cycles after a period start. Survivor 91
+reads the plan SRAM in cycles whose data nothing takes. Survivor 97
+visits the 16 slots of a period in another order, with the same results.
+Survivor 109 changes ``cfg_rsp_rdata`` outside read responses, where the
+interface gives no value, and the bridge loads it only with a response.
+The mutant run has not been repeated with the new check.

@@ -17,9 +17,24 @@ from pathlib import Path
 
 LEVELS = ("spur_chain", "spur_canceller")
 
-# Runs of the final revision's bench that its patched description does not
-# list, added after that list. Sign-off allows twelve runs in all.
-FINAL_PLUSARGS = []
+# Runs of the final revision's bench. Sign-off allows twelve runs, so each
+# run takes a base test and the tracking tests that share its set-up, and
+# every test after the first starts from a reset of both domains. The list
+# replaces the base's.
+FINAL_PLUSARGS = [
+    "+test=workload",
+    "+test=model_vectors,track_basic",
+    "+test=gain,track_gain",
+    "+test=plan_swap,track_swap",
+    "+test=lane_gating,track_lane_gating",
+    "+test=host_writes,track_host_writes,track_host_reads",
+    "+test=axi,track_registers",
+    "+test=overrun,track_overrun,track_saturate",
+    "+test=core_reset,track_reset",
+    "+test=reg_reset,track_shift",
+    "+test=both_resets,track_disabled",
+    "+test=test_clock",
+]
 
 
 def moved(value, source):
@@ -42,7 +57,7 @@ def rewrite(design, source):
     if bench:
         for key in ("files", "inc", "data"):
             bench[key] = [moved(name, source) for name in bench.get(key, [])]
-        bench["plusargs"] = bench.get("plusargs", []) + [run for run in FINAL_PLUSARGS if run not in bench.get("plusargs", [])]
+        bench["plusargs"] = FINAL_PLUSARGS
 
     for macro in design.get("macros", []):
         if isinstance(macro, dict) and "model" in macro:

@@ -1996,7 +1996,7 @@ module spur_canceller_tb;
     bit [31:0] sweep_enables [7];
     bit        sweep_plans [7];
 
-    checks_planned = 9;
+    checks_planned = 10;
     sweep_chains  = '{5, 5, 6, 6, 7, 7, 7};
     sweep_gaps    = '{17, 17, 0, 0, 0, 17, 17};
     sweep_enables = '{32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_8421, 32'h0000_8421, 32'h0000_8000,
@@ -2135,6 +2135,31 @@ module spur_canceller_tb;
     quiet_chain(4, 0, 20, 32'hFFFF_FFFF);
     sweep_gate_closing_reads(4);
     stop_stream(4);
+    end_check();
+
+    // Direct writes to a bank that the chain does not use, with samples 16
+    // and 17 cycles apart in turn. That stream leaves more free cycles than
+    // 61.44 Msps, so each write must meet the 128-cycle bound of a chain
+    // access, plus the 8 cycles that a register access takes end to end.
+    begin_check("host_direct_write_time");
+    quiet_chain(6, 33, 20, 32'h0000_FFFF);
+    for (int k = 0; k < 8; k++) begin
+      edge_no = next_stream_edge(6, now() + 40);
+      for (int n = 0; n < 12; n++)
+        schedule_sample(6, edge_no + 33 * n + 16 + k % 2, 0, 0);
+      word = weight_word(3000 * k - 9000, 7000 - 2000 * k, 3);
+      low = transfer(1, weight_address(6, 1, 2 * k), word[31:0]);
+      axi_post(low);
+      axi_wait(low);
+      high = transfer(1, weight_address(6, 1, 2 * k) + 16'd4, word[63:32]);
+      high.start_edge = reg_edge_from(edge_no + 40 + 5 * k);
+      axi_post(high);
+      axi_wait(high);
+      expect_true(high.response_edge - high.accept_edge <= 136,
+                  $sformatf("%s answered after %0d cycles", transfer_text(high), high.response_edge - high.accept_edge));
+      wait_until(edge_no + 33 * 12);
+    end
+    stop_stream(6);
     end_check();
   endtask
 

@@ -376,6 +376,7 @@ if {$mode eq "func"} {
         }
     }
     set moved 0
+    set weak_drivers {}
     foreach iterm $far_sinks {
         set net [$iterm getNet]
         set root [clock_root $net]
@@ -395,6 +396,10 @@ if {$mode eq "func"} {
         set current [expr {abs($driver_x - $sink_x) + abs($driver_y - $sink_y)}]
         if {$best eq "" || ([lindex $best 1] > 25 * $dbu && [lindex $best 1] > $current / 2)} {
             utl::warn FLW 966 "[[$iterm getInst] getName] has no leaf of [$root getName] within 25 um or half its distance"
+            set driver [[$net getFirstOutput] getInst]
+            if {$driver ni $weak_drivers} {
+                lappend weak_drivers $driver
+            }
             continue
         }
         $iterm disconnect
@@ -403,6 +408,19 @@ if {$mode eq "func"} {
         utl::info FLW 962 "[[$iterm getInst] getName] moved from [$net getName] to [[lindex $best 0] getName]"
     }
     utl::info FLW 967 "[llength $far_sinks] clock pins over 60 ps at SS, $moved moved"
+
+    # A drop buffer drives its partition's sample registers with no leaf
+    # beside it, and BUFx16f left six of them at 60.6 ps of slew at TT
+    # against 60. The driver of a far pin that found no nearer leaf takes
+    # the strongest buffer, which moves its registers by a few ps.
+    set strongest [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    foreach driver $weak_drivers {
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUF} $master] && $master ne [$strongest getName]} {
+            $driver swapMaster $strongest
+            utl::info FLW 973 "[$driver getName]: $master to [$strongest getName] for its far clock pins"
+        }
+    }
 
     # A clock buffer whose loads all moved away is left with a net of its
     # own, on whose pin the router stops (DRT-0222), so it goes, and so does

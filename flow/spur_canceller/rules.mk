@@ -142,17 +142,21 @@ TOP_SIGNOFF_JOBS := 8
 signoff_top: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/spur_canceller.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/spur_canceller
 
-# Picture of the routed top for the run record. KLayout finds LEFs from the
-# DEF's folder, so the partition's is given whole. The top grid is left out,
-# so that the strips' cells and the partitions show.
+# Picture of the routed top for the run record, from the merged GDS, so
+# that the partitions' cells and register files show. KLayout finds LEFs
+# from the DEF's folder, so the partition's is given whole. The grid and
+# the upper layers are hidden, and the core clock trunk with its taps'
+# drops is drawn over the rest from the DEF.
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(abspath $(TOP_CHAIN_LEF))
+TOP_IMAGE_HIDE := 20/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0 19/2 20/2 30/2 40/2 50/2 60/2 70/2 100/0 235/0 31/0
+TOP_IMAGE_NETS := core_clock clock_trunk_* clock_tap_south_*
 
 runs/spur_canceller_layout.png: $(TOP_BUILD)/6_final.gds flow/common/layout_image.py
-	IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_LEFS='$(TOP_LEFS)' IMAGE_FILE=$@ \
-	    IMAGE_HIDE='M5 V5 M6 V6 M7' IMAGE_WIDTH=1000 IMAGE_HEIGHT=490 \
-	    klayout -zz -r flow/common/layout_image.py
+	IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_GDS=$(TOP_BUILD)/6_final.gds IMAGE_LEFS='$(TOP_LEFS)' \
+	    IMAGE_FILE=$@ IMAGE_HIDE='$(TOP_IMAGE_HIDE)' IMAGE_NETS='$(TOP_IMAGE_NETS)' \
+	    IMAGE_WIDTH=1000 IMAGE_HEIGHT=494 klayout -zz -r flow/common/layout_image.py
 
 clean_top:
 	rm -rf $(TOP_BUILD)
