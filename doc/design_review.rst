@@ -47,10 +47,11 @@ R7     50% of the first outline left 0.054 um2 per cell,   serious   The outline
 R8     Sign-off power would add macro_mw to the kit's 5.4  serious   Power and IR read a run-time SRAM Liberty with      chain_route_hold15: macro
        mW of clock power per SRAM, four times the                    zero internal and leakage power.                    power 3.2 mW, IR 0.55%
        specified figure.
-R9     Level partition clock pins leave about 120 inputs   serious   Each partition clock pin is driven early by its     top_freeze: register chains
-       per partition short of hold by about 80 ps.                   insertion delay; trees within 30 ps; lockup         within 29 ps; flat timing:
-                                                                     latches.                                            partitions -52.6 to +59.5 ps
-                                                                                                                         (open)
+R9     Level partition clock pins leave about 120 inputs   serious   A balanced trunk reaches the eight partition clock  flat_timing on top_close
+       per partition short of hold by about 80 ps.                   pins through equal buffers and wire, and each of    (runs/)
+                                                                     the top's taps is set to the partitions' mean
+                                                                     flop arrival (specification, section 3.4);
+                                                                     lockup latches.
 R10    Two word reads of an adapting 48-bit weight can be  minor     A low-word read latches the whole entry.            test=host_writes
        65 cycles apart and return a torn value.
 R11    Choosing LANES by the nearest count can change the  minor     None; the requirements accept 1 to 3 lanes. The     first_synthesis (runs/)

@@ -77,7 +77,7 @@ place_chain_final: $(FINAL_CHAIN_BUILD)/3_place.odb
 
 # synthesis of the patched RTL
 $(FINAL_CHAIN_BUILD)/synth.stamp: $(FINAL_DESIGNS) FORCE
-	$(call stamp,$(call final_files,designs/spur_chain_final.json) designs/spur_chain_final.json \
+	$(call stamp,$(call final_files,designs/spur_chain_final.json) \
 	    constraints/spur_chain_func.sdc $(CHAIN_CONFIG),$(CHAIN_SETTINGS))
 
 $(FINAL_CHAIN_BUILD)/1_synth.odb: $(FINAL_CHAIN_BUILD)/synth.stamp
@@ -190,7 +190,7 @@ place_top_final: $(FINAL_TOP_BUILD)/3_place.odb
 # The flow reads the partition's Liberty wherever it exists, so the final
 # partition's views are built first.
 $(FINAL_TOP_BUILD)/synth.stamp: $(FINAL_DESIGNS) FORCE | $(FINAL_TOP_CHAIN_LIBS)
-	$(call stamp,$(call final_files,designs/spur_canceller_final.json) designs/spur_canceller_final.json \
+	$(call stamp,$(call final_files,designs/spur_canceller_final.json) \
 	    constraints/spur_canceller_func.sdc $(TOP_CONFIG),$(TOP_SETTINGS))
 
 $(FINAL_TOP_BUILD)/1_synth.v: $(FINAL_TOP_BUILD)/synth.stamp

@@ -22,4 +22,12 @@ chain_freeze           sign-off        +35.5         0           +4.6        0  
 top_eco_trial          sign-off        -23.3         -           -10.5       0         -      -
 top_freeze             sign-off        -59.4         -400        +5.5        0         97     974 (top cells alone)
 flat_timing            flat, SS, FF    -56.3         -229        -1.0        -         -      -
+chain_close            sign-off        +55.9         0           +5.5        0         0      2,801
+top_trunk              sign-off        +57.9         0           +9.8        0         0      886 (top cells alone)
+top_trunk_eco          flat, SS, FF    +8.0          0           +5.7        -         -      -
+top_close_a            sign-off        +33.5         0           +15.4       0         0      912 (top cells alone)
+top_drop_eco           sign-off, part  +29.9         0           +15.0       -         -      -
+top_close              sign-off        +29.9         0           +15.0       0         0      915 (top cells alone)
+chain_final            sign-off        +55.3         0           +3.8        0         0      2,960
+top_final              sign-off        TOPFINAL_WNS  0           TOPFINAL_H  0         TOPFINAL_DRC  TOPFINAL_AREA
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================
