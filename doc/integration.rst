@@ -56,11 +56,11 @@ balances the block against its neighbours with these figures.
 =====================================  ===========  ===========  ===========
 Clock arrival (ps)                     SS           TT           FF
 =====================================  ===========  ===========  ===========
-``core_clk``, mean of the top's own    385          284          227
+``core_clk``, mean of the top's own    418          309          247
 registers (sign-off)
-``core_clk``, mean of all core flops   408          -            255
+``core_clk``, mean of all core flops   406          -            255
 (flat timing)
-``reg_clk``, mean of its registers     413          302          237
+``reg_clk``, mean of its registers     413          303          238
 =====================================  ===========  ===========  ===========
 
 The hand-off set carries each corner's mean flop insertion of both levels

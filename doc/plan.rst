@@ -193,18 +193,19 @@ parasitics and set again after routing on the extracted layout, where an
 LVT stage can be swapped to SLVT or RVT to move the FF arrival against the
 SS arrival.
 
-The budget at SS and FF is listed below. The partition's insertion is that
-of its own tree. The trunk figures are placement estimates from the trunk
-trial on the frozen top, and the routed figures are in the run records.
+The budget at SS and FF is listed below, as placement estimates of the
+tree step and as read on the routed layout (runs top_trunk_eco and
+top_close in runs/). The partition's insertion is that of its own tree.
 
-=============================================  ============  ============
-Item                                           SS (ps)       FF (ps)
-=============================================  ============  ============
-port to partition clock pins                   175           104
-partition clock pin to its flops (mean)        232           151
-partition flops (target of every top tap)      407           255
-spread of the partition clock pins             10 at most    10 at most
-=============================================  ============  ============
+=============================================  ==================  ==================
+Item                                           SS (ps)             FF (ps)
+=============================================  ==================  ==================
+port to partition clock pins, placed           176                 105
+port to partition clock pins, routed           208 to 216          117 to 124
+partition clock pin to its flops (mean)        233                 152
+partition flops (target of every top tap)      406, routed         255, routed
+spread of the partition clock pins             10 at most          10 at most
+=============================================  ==================  ==================
 
 Every 100 ps of flop insertion costs a sample port about 10 ps at setup,
 because the input delay counts from a register's clock at its late

@@ -29,5 +29,5 @@ top_close_a            sign-off        +33.5         0           +15.4       0  
 top_drop_eco           sign-off, part  +29.9         0           +15.0       -         -      -
 top_close              sign-off        +29.9         0           +15.0       0         0      915 (top cells alone)
 chain_final            sign-off        +55.3         0           +3.8        0         0      2,960
-top_final              sign-off        TOPFINAL_WNS  0           TOPFINAL_H  0         TOPFINAL_DRC  TOPFINAL_AREA
+top_final              sign-off        +54.9         0           +6.8        0         0      887 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

@@ -19,9 +19,11 @@ fail() {
 # Sources
 # ===========================================================================
 
-if [ -f designs/spur_canceller.json ]; then
+# DESIGN names another design description, such as the final revision's
+design=${DESIGN:-designs/spur_canceller.json}
+if [ -f "$design" ]; then
     rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        designs/spur_canceller.json) || fail "designs/spur_canceller.json has no file list"
+        "$design") || fail "$design has no file list"
     rtl_files=$(echo "$rtl_files" | sed "s|^rtl/|$rtl_dir/|")
 else
     rtl_files=$(ls "$rtl_dir"/*.v)

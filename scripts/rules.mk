@@ -8,9 +8,10 @@
 # Four-state simulation
 # ===========================================================================
 
-# RTL_DIR=DIR checks a modified copy of rtl/
+# RTL_DIR=DIR checks a modified copy of rtl/, DESIGN=FILE another design
+# description (designs/spur_canceller_final.json for the final revision)
 four_state:
-	$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR)) scripts/four_state_check.sh
+	$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR)) $(if $(DESIGN),DESIGN=$(DESIGN)) scripts/four_state_check.sh
 
 # ===========================================================================
 # SLVT share

@@ -35,13 +35,13 @@ What is signed off:
   built from the base's floorplan database.
 - Final `spur_canceller` (variant `final`): **not signed off** (run
   top_final). One pin reads 324 ps of slew at SS against 320 (listed in
-  signoff/pending with its cause); every other check's state is in
-  runs/final.rst.
+  signoff/pending with its cause); every other check passes.
 - The project's own checks pass on the base: flat timing across the
   hierarchy (R9 within 17.1 ps), scan shift through all 4 partition chains
   and all 32 top chains, the four-state simulation, the SLVT share and the
-  floorplan checks of both levels. Their results on the final are in
-  runs/final.rst.
+  floorplan checks of both levels. On the final they pass but for flat
+  timing, which finds two functional-mode scan paths 19.7 ps short at SS
+  (signoff/pending, runs/final.rst).
 - `make signoff` and `make signoff_final` were not run end to end from a
   clean checkout in one piece: every stage and check of them was, on this
   commit's scripts, in the runs named here.
@@ -51,24 +51,24 @@ The table below gives the targets against the measured results.
 | Target | Limit | Base | Final | Run |
 |---|---|---|---|---|
 | core clock, setup at SS, partition | 1.0 GHz | +55.9 ps | +55.3 ps | chain_close, chain_final |
-| core clock, setup at SS, top | 1.0 GHz | +29.9 ps | see runs/final.rst | top_close, top_final |
+| core clock, setup at SS, top | 1.0 GHz | +29.9 ps | +54.9 ps | top_close, top_final |
 | register clock | 500 MHz | inside the top's setup figure | same | top_close |
 | hold at FF, partition | >= 0 | +5.5 ps | +3.8 ps | chain_close, chain_final |
-| hold, top, func and shift | >= 0 | +15.0 ps (FF) | see runs/final.rst | top_close, top_final |
-| flat timing, setup SS and hold FF | >= 0 | +27.0 ps, +5.7 ps | see runs/final.rst | top_close (flat) |
-| clock balance across levels (R9) | within 30 ps | -14.5 to +17.1 ps | see runs/final.rst | top_close (flat) |
+| hold, top, func and shift | >= 0 | +15.0 ps (FF) | +6.8 ps (FF) | top_close, top_final |
+| flat timing, setup SS and hold FF | >= 0 | +27.0 ps, +5.7 ps | -19.7 ps (2 scan paths), +5.3 ps (pending) | top_close, top_final (flat) |
+| clock balance across levels (R9) | within 30 ps | -14.5 to +17.1 ps | -14.5 to +15.4 ps | top_close, top_final (flat) |
 | partition clock pins, spread | 10 ps (plan, section 3.4) | 8.2 ps SS, 7.5 ps FF at the pins; flop means 11.9 ps | - | top_trunk_eco, top_close |
-| clock-pin slew | 60 ps at TT | 58.4 ps | - | top_close |
+| clock-pin slew | 60 ps at TT | 58.4 ps | 53.6 ps | top_close, top_final |
 | slew, capacitance | Liberty | pass | 1 pin at 324 ps (pending) | top_close, top_final |
 | latency, port to port | at most 7 cycles | 4 cycles | 4 cycles | bench |
 | throughput per chain | 61.44 Msps | 61.44 Msps | 61.44 Msps | bench, test=workload |
-| SLVT share | at most 35% of cells | 14.3% partition, 8.0% top | 14.3% partition (placed) | chain_close, top_close, chain_final |
-| static IR drop | 1.5% per level | 0.38% partition, 1.30% top | 0.67% partition | chain_close, top_close, chain_final |
+| SLVT share | at most 35% of cells | 14.3% partition, 8.0% top | 13.4% partition, 8.4% top | chain_close, top_close, chain_final, top_final |
+| static IR drop | 1.5% per level | 0.38% partition, 1.30% top | 0.67% partition, 1.36% top | chain_close, top_close, chain_final, top_final |
 | partition outline | 50% at RTL freeze | 728 x 562 rows, 5,986.4 um2 die, 50.0% placed | same outline, 52.8% placed | chain_close, chain_final |
 | partition cells | 25,000 planned | 19,615 synthesized | 20,756 synthesized | chain_close, chain_final |
 | top die | about 2:1, channels at most 12 um | 392.4 x 193.5 um, 2.03, channels 9.936 um | same | top_close |
-| DRC | no marker beyond a stock block's | 0 and 0 | 0 partition | chain_close, top_close, chain_final |
-| mutants, coverage | signoff bars, 90% | pass; 100% lines and branches | pass; 100% lines and branches | chain_close, top_close, chain_final |
+| DRC | no marker beyond a stock block's | 0 and 0 | 0 and 0 | all four |
+| mutants, coverage | signoff bars, 90% | pass; 100% lines and branches | pass; 100% lines and branches | all four |
 
 The SRAMs' power (1.2 and 2.0 mW) is the specification's estimate, and
 their timing rests on the kit's typical-only model with a 10% derate, so
@@ -77,7 +77,8 @@ the chip grid of the integration notes, section 4. The loop stability of
 frequency tracking awaits the modem systems team; the final revision's
 documents state only the settings that were simulated.
 
-Open items: the final top's slew pin (signoff/pending); the spread of the
+Open items: the final top's slew pin and the final's flat timing
+(signoff/pending, runs/final.rst); the spread of the
 partitions' mean flop arrivals (11.9 ps against the 10 ps that the plan
 gives the pin spread); six surviving mutants of the partition's run that
 change no specified outcome (runs/bench.rst); the partition's own tree
