@@ -22,9 +22,11 @@ top_close; M2 and M4 to M7 hidden).
 ## Release 1.0
 
 Release 1.0 is the state of this commit. Its figures come from the runs
-named in the table, made with the flow and RTL of this commit's parent
-tree (base RTL frozen since commit c1a3295; final revision = base plus
-eco/final_rtl.patch).
+named in the table, made on the flow scripts of commit 269944d; later
+commits changed records, documents, the four-state script's choice of
+design description and the inputs that a synthesis stamp hashes. The base
+RTL is frozen since commit c1a3295, and the final revision is the base
+with eco/final_rtl.patch applied.
 
 What is signed off:
 
