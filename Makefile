@@ -206,24 +206,8 @@ include scripts/rules.mk
 ci:
 	bash scripts/ci.sh
 
-# ===========================================================================
-# Full sign-off: every level to GDS, the command and the project's own checks
-# ===========================================================================
-
-SIGNOFF_STEPS := signoff_chain signoff_top check_floorplan check_top_floorplan four_state \
-	scan_shift scan_shift_top flat_timing
-
-.PHONY: signoff
-signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=$$((failed + 1)); }; \
-	done; \
-	for db in build/spur_chain/6_final.odb build/spur_canceller/6_final.odb; do \
-	    $(MAKE) --no-print-directory vt_share DB=$$db || { echo "FAIL vt_share $$db"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "signoff: $$failed steps failed"; \
-	[ $$failed -eq 0 ]
-
 include flow/final.mk
 include flow/handoff.mk
+
+# Sign-off of both revisions: make signoff, signoff_base or signoff_final
+include flow/signoff.mk

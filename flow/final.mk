@@ -239,15 +239,22 @@ $(FINAL_TOP_BUILD)/5_route_first.odb: $(FINAL_TOP_BUILD)/route.stamp
 	$(FINAL_TOP_ORFS) do-route
 	mv $(FINAL_TOP_BUILD)/5_route.odb $@
 
-# the base top's ECO stage, a pass for each mode, then detailed route and
-# fill again
+# the base top's ECO stage, a pass for each mode, then detailed route, slew
+# repair and fill
 $(FINAL_TOP_BUILD)/eco.stamp: $(FINAL_TOP_BUILD)/5_route_first.odb FORCE
 	$(call stamp,$(FINAL_TOP_BUILD)/5_route_first.odb $(TOP_CONFIG) $(TOP_ECO_INPUTS),$(TOP_SETTINGS))
 
 $(FINAL_TOP_BUILD)/5_route.odb: $(FINAL_TOP_BUILD)/eco.stamp
 	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func
 	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift
-	$(FINAL_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FINAL_TOP_BUILD)/5_2_slew.reroute
+	$(FINAL_TOP_ORFS) do-5_2_route
+	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew SLEW_ROUND=1
+	if [ -f $(FINAL_TOP_BUILD)/5_2_slew.reroute ]; then \
+	    $(FINAL_TOP_ORFS) do-5_2_route && \
+	    $(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew_check SLEW_ROUND=2; \
+	fi
+	$(FINAL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and GDS with the final partitions' layout merged
 final_top_final: $(FINAL_TOP_BUILD)/6_final.gds
@@ -305,16 +312,7 @@ FINAL_CHAIN_VARIANT := -D variant=final -D build=$(FINAL_CHAIN_BUILD) -D descrip
 FINAL_TOP_VARIANT   := -D variant=final -D build=$(FINAL_TOP_BUILD) -D description=designs/spur_canceller_final.json \
 	-D chain=$(FINAL_CHAIN_BUILD)
 
-.PHONY: signoff_final clean_final
-
-# Like make signoff, every step runs and the failures are counted.
-signoff_final:
-	@failed=0; \
-	for step in signoff_chain_final signoff_top_final same_floorplan_final; do \
-	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "signoff_final: $$failed steps failed"; \
-	[ $$failed -eq 0 ]
+.PHONY: signoff_chain_final signoff_top_final clean_final
 
 signoff_chain_final: $(FINAL_CHAIN_VIEWS) chain_macro_libs
 	signoff run signoff/spur_chain.toml $(FINAL_CHAIN_VARIANT) -j $(NUM_CORES) --out $(FINAL_SIGNOFF)/spur_chain_final

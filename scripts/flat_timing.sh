@@ -150,6 +150,12 @@ for session in $sessions; do
         if [ -n "$annotation" ] && [ "$annotation" != pass ]; then
             problems+=("annotation $annotation")
         fi
+        slew=$(figure $session slew_violations)
+        if [ -z "$slew" ]; then
+            problems+=("slew figures missing")
+        elif [ "$slew" != 0 ]; then
+            problems+=("$slew pins over the slew limit")
+        fi
         balance=$(figure $session clock_balance)
         if [ "$balance" != pass ]; then
             problems+=("clock balance ${balance:-missing}")

@@ -379,6 +379,29 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 
 # ===========================================================================
+# Slew
+# ===========================================================================
+# The partition views carry no wire inside the partition, so a slow input
+# pin shows only here, at the first cells behind it.
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_violators {}
+foreach line [split $slew_text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+        lappend slew_violators [list $pin $limit $slew $slack]
+    } elseif {[string match *VIOLATED* $line]} {
+        error "unread line of the slew report: $line"
+    }
+}
+puts $report ""
+figure slew_violations [llength $slew_violators]
+if {[llength $slew_violators]} {
+    figure slew_worst "[lindex $slew_violators 0 0] [lindex $slew_violators 0 2] ps against [lindex $slew_violators 0 1]"
+}
+
+# ===========================================================================
 # Paths
 # ===========================================================================
 
@@ -406,6 +429,9 @@ puts $report [join $worst_ends \n]
 puts $report ""
 paths -path_delay max -from $partition_cells -to $partition_cells
 paths -path_delay min -from $partition_cells -to $partition_cells
+
+section "Slew over the limit"
+puts $report [join [lmap violator [lrange $slew_violators 0 100] {format "%-50s %8s %8s %8s" {*}$violator}] \n]
 
 section "Unconstrained endpoints"
 puts $report [join [lrange [split [string trim $unconstrained_text] \n] 0 100] \n]

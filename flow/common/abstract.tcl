@@ -48,6 +48,19 @@ report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 write_timing_model -library_name ${design}_$view $results/${design}_$view.lib
 
+# The view's inputs carry no slew limit, so the top left broadcast nets at
+# up to 600 ps at SS on partition pins whose own wire then adds up to 23 ps
+# more before the first cell. Each input gets a limit 40 ps below the
+# cells' 320 ps.
+set input_slew_limit 280
+set channel [open $results/${design}_$view.lib]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : $input_slew_limit;"]
+set channel [open $results/${design}_$view.lib w]
+puts -nonewline $channel $limited
+close $channel
+
 # Mean clock arrival of the flops behind the core clock pin, which the
 # level above allows for in its tree. The Liberty gives only the earliest
 # and the latest clock tree path.

@@ -38,6 +38,25 @@ proc scan_lockup {name latch_cell shift_net clock_net location} {
     return $output_net
 }
 
+# Location just outside a block's edge, facing one of its pins
+proc scan_pin_outside {block_inst iterm master} {
+    set pin [$iterm getBBox]
+    set box [$block_inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set edges [dict create \
+        north [expr {abs([$box yMax] - $y)}] south [expr {abs($y - [$box yMin])}] \
+        east [expr {abs([$box xMax] - $x)}] west [expr {abs($x - [$box xMin])}]]
+    set edge [lindex [lsort -stride 2 -index 1 -real $edges] 0]
+    switch $edge {
+        north { set y [$box yMax] }
+        south { set y [expr {[$box yMin] - [$master getHeight]}] }
+        east  { set x [$box xMax]; set y [expr {$y - [$master getHeight] / 2}] }
+        west  { set x [expr {[$box xMin] - [$master getWidth]}]; set y [expr {$y - [$master getHeight] / 2}] }
+    }
+    return [list $x $y]
+}
+
 # Every top SDFH goes into one of the partitions' chains, between the top's
 # scan_in port and the partition's scan_in pin. The partition's scan_out pin
 # stays on the top's scan_out port. A chain takes the flops in the column of
@@ -205,9 +224,12 @@ proc scan_stitch_top {enable_port in_pin out_pin latch_master band_height} {
             }
             set previous $inst
         }
+        # The latch ahead of the partition stands outside the partition's
+        # edge at its scan_in pin. Left at the chain's last flop, it drove
+        # 150 um of wire into the partition's hold buffers at 175 ps of slew.
         if {$previous ne "NULL"} {
             set shift_net [scan_lockup "scan_lockup${chain}_$latches" $latch_cell $shift_net \
-                [[$previous findITerm CLK] getNet] [$previous getLocation]]
+                [[$previous findITerm CLK] getNet] [scan_pin_outside $partition $partition_in $latch_cell]]
             incr latches
         }
         $partition_in connect $shift_net

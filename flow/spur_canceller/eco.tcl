@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set eco_slew_margin 40
 remove_fillers
 
 # ===========================================================================
@@ -503,9 +504,12 @@ if {$mode eq "func"} {
     # Nets that this pass created have no extracted parasitics, and on wire
     # load models repair_design saw a 77 um net as 18 ps of slew that read
     # 419 ps once routed. The repair therefore runs on placement estimates
-    # of every net, and the extracted ones are read back for hold.
+    # of every net, and the extracted ones are read back for hold. Routed,
+    # the slew of pins over 200 ps read a median 1.24 to 1.34 times the
+    # placement estimate and 1.8 at the 99th percentile, so the margin is
+    # 40%, and the slew stage after the last route catches the rest.
     estimate_parasitics -placement
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $::eco_slew_margin -cap_margin 20
     read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
 }
 
@@ -527,7 +531,7 @@ set_dont_use [get_lib_cells */HB*]
 # repair never saw.
 if {$mode eq "shift"} {
     estimate_parasitics -placement
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $::eco_slew_margin -cap_margin 20
 }
 
 # ===========================================================================

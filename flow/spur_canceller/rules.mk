@@ -97,9 +97,9 @@ $(TOP_BUILD)/5_route_first.odb: $(TOP_BUILD)/route.stamp
 	$(TOP_ORFS) do-route
 	mv $(TOP_BUILD)/5_route.odb $@
 
-# ECO on the extracted layout, a pass for each mode, then detailed route
-# and fill again
-TOP_ECO_INPUTS := flow/spur_canceller/eco.tcl flow/spur_canceller/pre_grt.tcl \
+# ECO on the extracted layout, a pass for each mode, then detailed route,
+# slew repair on that route's extraction, and fill
+TOP_ECO_INPUTS := flow/spur_canceller/eco.tcl flow/spur_canceller/slew_eco.tcl flow/spur_canceller/pre_grt.tcl \
 	constraints/spur_canceller_func.sdc constraints/spur_canceller_shift.sdc
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route_first.odb FORCE
@@ -108,7 +108,14 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route_first.odb FORCE
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/eco.stamp
 	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func
 	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(TOP_BUILD)/5_2_slew.reroute
+	$(TOP_ORFS) do-5_2_route
+	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew SLEW_ROUND=1
+	if [ -f $(TOP_BUILD)/5_2_slew.reroute ]; then \
+	    $(TOP_ORFS) do-5_2_route && \
+	    $(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew_check SLEW_ROUND=2; \
+	fi
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and GDS with the partitions' layout merged
 final_top: $(TOP_BUILD)/6_final.gds

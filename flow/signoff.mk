@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------------------
+# signoff.mk : sign-off of both revisions with every own check
+# ---------------------------------------------------------------------------
+
+# Every step of a revision is a target that builds what it reads first.
+# Steps run as far as their builds get; each records its exit status and
+# log, and a summary gives every level's verdict and every check's result.
+# The two revisions build side by side, each flow at its own fixed thread
+# count.
+STEP_DIR      := build/signoff/steps
+SIGNOFF_LANES := 2
+
+# step name, command: runs the command once, keeps its log and status
+define run_step
+	@mkdir -p $(STEP_DIR)
+	@echo "step $(1) started $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); { $(2); } > $(STEP_DIR)/$(1).log 2>&1; code=$$?; \
+	    echo "$$code $$(( $$(date +%s) - start ))" > $(STEP_DIR)/$(1).status; \
+	    echo "step $(1) ended, exit $$code"
+endef
+
+# ===========================================================================
+# Base
+# ===========================================================================
+
+BASE_STEPS := base.spur_chain base.spur_canceller base.check_floorplan base.check_top_floorplan \
+	base.four_state base.scan_shift base.scan_shift_top base.flat_timing \
+	base.vt_share_chain base.vt_share_top
+
+.PHONY: $(addprefix step.,$(BASE_STEPS))
+
+step.base.spur_chain: $(CHAIN_VIEWS) chain_macro_libs
+	$(call run_step,base.spur_chain,signoff run signoff/spur_chain.toml -j $(NUM_CORES) --out build/signoff/spur_chain)
+
+# The top's levels check reads the partition's run, so it waits for it.
+step.base.spur_canceller: $(TOP_BUILD)/6_final.gds step.base.spur_chain
+	$(call run_step,base.spur_canceller,signoff run signoff/spur_canceller.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/spur_canceller)
+
+step.base.check_floorplan: $(CHAIN_BUILD)/3_place.odb
+	$(call run_step,base.check_floorplan,CHECK_ODB=$(CHAIN_BUILD)/3_place.odb CHECK_CONFIG=$(CHAIN_CONFIG) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl)
+
+step.base.check_top_floorplan: $(TOP_BUILD)/6_final.gds
+	$(call run_step,base.check_top_floorplan,CHECK_ODB=$(TOP_BUILD)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl)
+
+step.base.four_state:
+	$(call run_step,base.four_state,scripts/four_state_check.sh)
+
+step.base.scan_shift: $(CHAIN_BUILD)/6_final.gds
+	$(call run_step,base.scan_shift,LEVEL=spur_chain NETLIST=$(CHAIN_BUILD)/6_final.v scripts/scan_shift_check.sh)
+
+step.base.scan_shift_top: $(TOP_BUILD)/6_final.gds
+	$(call run_step,base.scan_shift_top,LEVEL=spur_canceller NETLIST=$(TOP_BUILD)/6_final.v \
+	    CHAIN_NETLIST=$(CHAIN_BUILD)/6_final.v scripts/scan_shift_check.sh)
+
+step.base.flat_timing: $(TOP_BUILD)/6_final.gds $(CHAIN_VIEWS)
+	$(call run_step,base.flat_timing,scripts/flat_timing.sh)
+
+step.base.vt_share_chain: $(CHAIN_BUILD)/6_final.gds
+	$(call run_step,base.vt_share_chain,VT_INPUT=$(CHAIN_BUILD)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
+
+step.base.vt_share_top: $(TOP_BUILD)/6_final.gds
+	$(call run_step,base.vt_share_top,VT_INPUT=$(TOP_BUILD)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
+
+# ===========================================================================
+# Final
+# ===========================================================================
+
+FINAL_STEPS := final.spur_chain final.spur_canceller final.check_floorplan final.check_top_floorplan \
+	final.same_floorplan final.four_state final.scan_shift final.scan_shift_top final.flat_timing \
+	final.vt_share_chain final.vt_share_top
+
+.PHONY: $(addprefix step.,$(FINAL_STEPS))
+
+step.final.spur_chain: $(FINAL_CHAIN_VIEWS) chain_macro_libs
+	$(call run_step,final.spur_chain,signoff run signoff/spur_chain.toml $(FINAL_CHAIN_VARIANT) -j $(NUM_CORES) \
+	    --out $(FINAL_SIGNOFF)/spur_chain_final)
+
+step.final.spur_canceller: $(FINAL_TOP_BUILD)/6_final.gds step.final.spur_chain
+	$(call run_step,final.spur_canceller,signoff run signoff/spur_canceller.toml $(FINAL_TOP_VARIANT) \
+	    -j $(TOP_SIGNOFF_JOBS) --out $(FINAL_SIGNOFF)/spur_canceller_final)
+
+step.final.check_floorplan: $(FINAL_CHAIN_BUILD)/3_place.odb
+	$(call run_step,final.check_floorplan,CHECK_ODB=$(FINAL_CHAIN_BUILD)/3_place.odb CHECK_CONFIG=$(CHAIN_CONFIG) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl)
+
+step.final.check_top_floorplan: $(FINAL_TOP_BUILD)/6_final.gds
+	$(call run_step,final.check_top_floorplan,CHECK_ODB=$(FINAL_TOP_BUILD)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl)
+
+step.final.same_floorplan: $(FINAL_CHAIN_BUILD)/6_final.gds $(FINAL_TOP_BUILD)/6_final.gds
+	$(call run_step,final.same_floorplan,$(MAKE) --no-print-directory same_floorplan_final)
+
+step.final.four_state: $(FINAL_DESIGNS)
+	$(call run_step,final.four_state,DESIGN=designs/spur_canceller_final.json \
+	    FOUR_STATE_DIR=build/checks/four_state_final scripts/four_state_check.sh)
+
+step.final.scan_shift: $(FINAL_CHAIN_BUILD)/6_final.gds
+	$(call run_step,final.scan_shift,LEVEL=spur_chain NETLIST=$(FINAL_CHAIN_BUILD)/6_final.v \
+	    SCAN_SHIFT_DIR=build/scan_shift/spur_chain_final scripts/scan_shift_check.sh)
+
+step.final.scan_shift_top: $(FINAL_TOP_BUILD)/6_final.gds
+	$(call run_step,final.scan_shift_top,LEVEL=spur_canceller NETLIST=$(FINAL_TOP_BUILD)/6_final.v \
+	    CHAIN_NETLIST=$(FINAL_CHAIN_BUILD)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/spur_canceller_final \
+	    scripts/scan_shift_check.sh)
+
+step.final.flat_timing: $(FINAL_TOP_BUILD)/6_final.gds $(FINAL_CHAIN_VIEWS)
+	$(call run_step,final.flat_timing,TOP_NETLIST=$(FINAL_TOP_BUILD)/6_final.v TOP_SPEF=$(FINAL_TOP_BUILD)/6_final.spef \
+	    CHAIN_NETLIST=$(FINAL_CHAIN_BUILD)/6_final.v CHAIN_SPEF_SLOW=$(FINAL_CHAIN_BUILD)/spur_chain_slow.spef \
+	    CHAIN_SPEF_FAST=$(FINAL_CHAIN_BUILD)/spur_chain_fast.spef FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh)
+
+step.final.vt_share_chain: $(FINAL_CHAIN_BUILD)/6_final.gds
+	$(call run_step,final.vt_share_chain,VT_INPUT=$(FINAL_CHAIN_BUILD)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
+
+step.final.vt_share_top: $(FINAL_TOP_BUILD)/6_final.gds
+	$(call run_step,final.vt_share_top,VT_INPUT=$(FINAL_TOP_BUILD)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
+
+# ===========================================================================
+# Runs and summary
+# ===========================================================================
+
+# Levels pass on SIGNOFF PASS alone, read from the run's report; OPEN,
+# PARTIAL and a missing report fail. A step whose build failed has no
+# status and fails as not run. The exit status is that of the summary.
+signoff_steps = \
+	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR); \
+	git rev-parse HEAD > $(STEP_DIR)/commit 2>/dev/null || echo unknown > $(STEP_DIR)/commit; \
+	date +%s > $(STEP_DIR)/started; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) $(addprefix step.,$(1)); \
+	python3 scripts/signoff_summary.py $(STEP_DIR) $(1)
+
+.PHONY: signoff signoff_base signoff_final
+signoff:
+	$(call signoff_steps,$(BASE_STEPS) $(FINAL_STEPS))
+
+signoff_base:
+	$(call signoff_steps,$(BASE_STEPS))
+
+signoff_final:
+	$(call signoff_steps,$(FINAL_STEPS))
