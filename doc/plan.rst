@@ -193,19 +193,48 @@ parasitics and set again after routing on the extracted layout, where an
 LVT stage can be swapped to SLVT or RVT to move the FF arrival against the
 SS arrival.
 
-The budget at SS and FF is listed below, as placement estimates of the
-tree step and as read on the routed layout (runs top_trunk_eco and
-top_close in runs/). The partition's insertion is that of its own tree.
+The budget at SS and FF is listed below, as the placement estimate of the
+tree step (run top_trunk) and as read on the routed layouts of the base
+and final revisions (runs top_close and top_final in runs/). Pin arrivals
+and slews are read on the top with the partition's Liberty view, and flop
+arrivals on the flat design.
 
-=============================================  ==================  ==================
-Item                                           SS (ps)             FF (ps)
-=============================================  ==================  ==================
-port to partition clock pins, placed           176                 105
-port to partition clock pins, routed           208 to 216          117 to 124
-partition clock pin to its flops (mean)        233                 152
-partition flops (target of every top tap)      406, routed         255, routed
-spread of the partition clock pins             10 at most          10 at most
-=============================================  ==================  ==================
+==================================================  ==================  ==================
+Item                                                SS (ps)             FF (ps)
+==================================================  ==================  ==================
+port to partition clock pins, placed                176                 105
+port to partition clock pins, top_close             158.9 to 167.7      95.3 to 105.0
+port to partition clock pins, top_final             161.4 to 167.3      97.1 to 102.8
+slew at the partition clock pins, top_close         54.5 to 68.8        36.6 to 56.2
+partition clock pin to its flops, insertion view    233.1               151.5
+partition clock pin to its flops, flat, top_close   243.0 to 246.2      156.0 to 157.8
+partition flops (target of every top tap)           406, top_close      255, top_close
+spread of the partition clock pins                  10 at most          10 at most
+spread added by the pin slews                       3 at most           3 at most
+spread of the partitions' flop means                13 at most          13 at most
+==================================================  ==================  ==================
+
+The insertion view is written for an ideal edge at the partition's clock
+port, while each copy's tree takes the slew of its own pin. The last trunk
+net drives both pins of its pair and the two taps from one BUFx12f, so a
+pin's arrival and its slew both follow the resistance of the routed wire
+to it (531 ohm to ``u_chain0`` and 1,221 ohm to ``u_chain1`` in
+top_close). Over the routed range a copy's flops move by 0.17 ps per ps of
+pin slew at SS and 0.11 ps at FF, and its pin by 0.56 and 0.43 ps. A late
+pin is therefore also a slow one, and its own tree adds about 0.3 ps of
+spread for every ps of pin spread, in the same direction. Read flat, the
+joined boundary net brings every copy 1 to 4 ps earlier than the partition
+alone at the same slew, within 1 ps of each other. The budget of the
+partitions' flop means is the 10 ps of the pins plus the 3 ps that their
+slews add. The two pins of a pair share their driver, so no buffer size on
+the trunk can move one against the other. Equal drop wires, or a drop
+buffer of its own for each pin, would be needed to hold the flop means to
+10 ps.
+
+The same ideal edge puts the balance target, the mean pin arrival plus the
+insertion view, ahead of the partitions' mean flop arrival by 11 ps at SS
+and 5 ps at FF in top_close. The taps are balanced to that target, so its
+error falls into the share of the top's registers below.
 
 Every 100 ps of flop insertion costs a sample port about 10 ps at setup,
 because the input delay counts from a register's clock at its late
@@ -223,13 +252,17 @@ hold at FF: path at least 45 ps          8 (uncertainty) + 12 (hold) + 0.10 x 25
                                          (OCV)
 =======================================  ===========================================
 
-The 30 ps of R9 applies to each flop's nominal clock arrival at each
-corner, against the mean of all core flops, which is what the flat timing
-script and sign-off's clock check measure. OCV between two flops that
-share no tree is not part of it, because sign-off counts it on every
-path. It is shared as 10 ps for the spread of the partition clock pins,
-10 ps for the partition's own flops about their mean, and 10 ps for a
-top register against its tap's target after the balance.
+The 30 ps of R9 applies at each corner to the mean clock arrival of each
+register set (the flops of each partition, the top's core registers and
+the ``reg_clk`` registers) against the mean of the top's core registers,
+which is what the flat timing script measures. The skew of a set about its
+own mean is not part of it, because each level's own timing covers it, and
+neither is OCV between two flops that share no tree, because sign-off
+counts it on every path. It is shared as 13 ps for the spread of the
+partitions' flop means and 15 ps for the top's core registers against the
+partitions' average, target error included, which leaves 2 ps. The
+``reg_clk`` registers are held to the same 15 ps against the core
+registers.
 
 Hold delay on these paths is taken from buffers, whose delay scales
 between SS and FF like the wire and gates of the path, and not from the

@@ -24,7 +24,7 @@ endef
 # ===========================================================================
 
 BASE_STEPS := base.spur_chain base.spur_canceller base.check_floorplan base.check_top_floorplan \
-	base.four_state base.scan_shift base.scan_shift_top base.flat_timing \
+	base.four_state base.scan_shift base.scan_shift_top base.flat_timing base.clock_spread \
 	base.vt_share_chain base.vt_share_top
 
 .PHONY: $(addprefix step.,$(BASE_STEPS))
@@ -57,6 +57,9 @@ step.base.scan_shift_top: $(TOP_BUILD)/6_final.gds
 step.base.flat_timing: $(TOP_BUILD)/6_final.gds $(CHAIN_VIEWS)
 	$(call run_step,base.flat_timing,scripts/flat_timing.sh)
 
+step.base.clock_spread: $(TOP_BUILD)/6_final.gds $(CHAIN_VIEWS)
+	$(call run_step,base.clock_spread,$(MAKE) --no-print-directory clock_spread)
+
 step.base.vt_share_chain: $(CHAIN_BUILD)/6_final.gds
 	$(call run_step,base.vt_share_chain,VT_INPUT=$(CHAIN_BUILD)/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
@@ -71,7 +74,7 @@ step.base.vt_share_top: $(TOP_BUILD)/6_final.gds
 
 FINAL_STEPS := final.spur_chain final.spur_canceller final.check_floorplan final.check_top_floorplan \
 	final.same_floorplan final.four_state final.scan_shift final.scan_shift_top final.flat_timing \
-	final.vt_share_chain final.vt_share_top
+	final.clock_spread final.vt_share_chain final.vt_share_top
 
 .PHONY: $(addprefix step.,$(FINAL_STEPS))
 
@@ -111,6 +114,11 @@ step.final.flat_timing: $(FINAL_TOP_BUILD)/6_final.gds $(FINAL_CHAIN_VIEWS)
 	$(call run_step,final.flat_timing,TOP_NETLIST=$(FINAL_TOP_BUILD)/6_final.v TOP_SPEF=$(FINAL_TOP_BUILD)/6_final.spef \
 	    CHAIN_NETLIST=$(FINAL_CHAIN_BUILD)/6_final.v CHAIN_SPEF_SLOW=$(FINAL_CHAIN_BUILD)/spur_chain_slow.spef \
 	    CHAIN_SPEF_FAST=$(FINAL_CHAIN_BUILD)/spur_chain_fast.spef FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh)
+
+step.final.clock_spread: $(FINAL_TOP_BUILD)/6_final.gds $(FINAL_CHAIN_VIEWS)
+	$(call run_step,final.clock_spread,TOP_NETLIST=$(FINAL_TOP_BUILD)/6_final.v TOP_SPEF=$(FINAL_TOP_BUILD)/6_final.spef \
+	    CHAIN_NETLIST=$(FINAL_CHAIN_BUILD)/6_final.v CHAIN_VIEW_DIR=$(FINAL_CHAIN_BUILD) \
+	    CLOCK_SPREAD_OUT=build/clock_spread_final $(MAKE) --no-print-directory clock_spread)
 
 step.final.vt_share_chain: $(FINAL_CHAIN_BUILD)/6_final.gds
 	$(call run_step,final.vt_share_chain,VT_INPUT=$(FINAL_CHAIN_BUILD)/6_final.odb \

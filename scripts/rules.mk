@@ -56,3 +56,16 @@ FLAT_TIMING_VARS = TOP_NETLIST TOP_SPEF TOP_SPEF_SLOW TOP_SPEF_FAST \
 
 flat_timing:
 	$(strip $(foreach name,$(FLAT_TIMING_VARS),$(if $($(name)),$(name)=$($(name))))) scripts/flat_timing.sh
+
+# ===========================================================================
+# Clock spread
+# ===========================================================================
+
+# Partition clock pins and flop means against the plan's budget, SS and FF.
+# TOP_NETLIST, TOP_SPEF, CHAIN_NETLIST, CHAIN_VIEW_DIR and CLOCK_SPREAD_OUT
+# take another layout.
+.PHONY: clock_spread
+clock_spread:
+	for corner in SS FF; do \
+	    CLOCK_SPREAD_CORNER=$$corner sta -no_init -no_splash -threads 1 -exit scripts/clock_spread.tcl || exit 1; \
+	done
