@@ -67,9 +67,11 @@ counted in ``scan_clk`` edges, but the bridge's timing of section 10 and
 the clearing of IRQ_STATUS are specified for functional mode only: in test
 mode an overrun event is held at the top and its IRQ_STATUS bit cannot be
 cleared until a reset. Test mode serves scan test, whose patterns come from
-the netlist. In shift the tester must change every input between 1 and
-3 ns after the ``scan_clk`` edge, and reads the outputs from 7 ns after the
-edge until the next one.
+the netlist. The scan chains are stitched in layout, so ``scan_out`` is 0
+in the RTL, and shift, in which ``scan_en`` holds every lane clock gate
+open, is seen only in the netlist. In shift the tester must change every
+input between 1 and 3 ns after the ``scan_clk`` edge, and reads the outputs
+from 7 ns after the edge until the next one.
 
 3. Sample interface
 ===================
@@ -267,9 +269,14 @@ Port                  Dir    Width   Function
 The configuration port carries one request at a time. The bridge sends a
 request as a one-cycle ``cfg_req_valid`` only while ``cfg_req_ready`` is 1
 and no response of the chain is outstanding. The chain answers every
-request with exactly one ``cfg_rsp_valid`` cycle. ``cfg_req_ready`` is 0
-while the chain is in reset and while a request is in progress. For an
-entry, ``cfg_req_addr`` [0] is 0.
+request with exactly one ``cfg_rsp_valid`` cycle. ``cfg_rsp_rdata`` is
+defined only in the ``cfg_rsp_valid`` cycle of a read, and the bridge takes
+it only then. ``cfg_req_ready`` is 0 while the chain is in reset and while
+a request is in progress. For an entry, ``cfg_req_addr`` [0] is 0.
+
+The lane clock gates and the SRAM read enables affect only power, so in
+functional mode no port shows whether a gated lane's clock runs or whether
+an SRAM is read in a cycle whose data is not used.
 
 8. Resets
 =========
@@ -356,6 +363,15 @@ access to a chain whose lanes are gated              the lane's gate opens for i
 access during or right after a reset                 section 8
 overrun                                              section 3
 ===================================================  ===============================================================
+
+The specification, section 8, bounds the length of an entry access while
+samples arrive at 61.44 Msps or have stopped. Within that bound the cycle
+of its response is not specified, because it depends on the slot schedule
+and on the lane clock gates. Nor is the order in which a period serves its
+slots. It changes only the cycle of a merged write's response, and which
+slots of the period in flight have written back when a read is taken or a
+core reset cuts the period, which the table above and section 8.1 leave
+open.
 
 10. Timing at the partition boundary
 ====================================

@@ -105,15 +105,68 @@ stream (``host_direct_write_time``), which requires each write to be
 answered within 136 cycles and fails on the mutant. The RTL answers in 12
 to 37 cycles at the chain.
 
-The other six change no outcome that the specification fixes, and stay
-listed. Survivor 3 can close an idle lane's gate in a read's single READ
-cycle, which delays that read's response within the 128-cycle bound.
-Survivor 12 holds the lane clock running in functional mode, which
-changes power only, and in shift it would show at the netlist's scan
-outputs, which the scan shift simulation drives. Survivor 19 delays a
-direct plan write by up to 3 cycles after a period start. Survivor 91
-reads the plan SRAM in cycles whose data nothing takes. Survivor 97
-visits the 16 slots of a period in another order, with the same results.
-Survivor 109 changes ``cfg_rsp_rdata`` outside read responses, where the
-interface gives no value, and the bridge loads it only with a response.
-The mutant run has not been repeated with the new check.
+The partition's mutant check was then run again on the RTL of commit
+35ecc9f, whose bench already holds that check, for both revisions with four
+jobs. The final revision takes the variables of its sign-off:
+
+::
+
+    signoff run signoff/spur_chain.toml --only mutants -j 4
+    signoff run signoff/spur_chain.toml -D variant=final -D build=build/spur_chain_final \
+        -D description=designs/spur_chain_final.json --only mutants -j 4
+
+Both passed their bars, and survivor 26 was caught in both by
+``test=host_writes`` (in the final, ``test=host_writes,track_host_writes,track_host_reads``):
+
+::
+
+    ERROR 103353000 edge 103354: write 0x7a14 data 0x00030013 strobe 1111 accepted at 102973 answered after 380 cycles
+    check host_direct_write_time FAILED (7 errors)
+
+The scores before and after are listed below.
+
+========  ===========  ==================  ==================  ============================
+Revision  Run          All                 Control             Survivors
+========  ===========  ==================  ==================  ============================
+base      chain_close  86.7% (26 of 30)    85.0% (17 of 20)    3, 12, 19, 26, 91, 97, 109
+base      this run     90.0% (27 of 30)    85.0% (17 of 20)    3, 12, 19, 91, 97, 109
+final     this run     90.0% (27 of 30)    85.0% (17 of 20)    3, 13, 20, 91, 97, 110
+========  ===========  ==================  ==================  ============================
+
+The final's six survivors are the base's six changes, numbered by the
+final's draw. None of them changes an outcome that the interface
+specification fixes, and that specification now says so in the section
+given below, so all six stay listed. Their effects were measured with each
+mutant applied by hand to a copy of the RTL and compared with the RTL, by
+the cycles from each request at the partition's configuration port to its
+response.
+
+========  ======================================================  ===================================
+Survivor  Effect                                                  Interface specification
+========  ======================================================  ===================================
+3         A read of a lane whose spurs are all off can close the  response cycle within the bound of
+          gate in its one READ cycle. With samples stopped the    the specification, section 8, not
+          read is answered one cycle later (96 reads in           specified (section 9)
+          ``test=host_writes``, 8 cycles at the chain, not 7).
+12        The lane clock runs while the lane is gated. In shift   gates affect only power (section 7);
+          the gated lane's flops would not shift, which only the  shift seen only in the netlist,
+          netlist's scan chains show.                             ``scan_out`` is 0 in the RTL
+                                                                  (section 2)
+19        A direct plan write to a gated lane can wait up to 3    response cycle not specified
+          cycles after a period start. No bench run showed it;    (section 9)
+          a trial on a copy answered such a write after 13
+          cycles at the chain, not 10.
+91        The plan SRAM is read in cycles whose data nothing      read enables affect only power
+          takes. No port changes.                                 (section 7)
+97        The slots of a period are served in another order.      slot order not specified (section 9)
+          Only response cycles change. A merged write moves by
+          up to 2 cycles, and the accesses after it shift with
+          it (-14 to +15 cycles in ``test=host_writes``).
+109       ``cfg_rsp_rdata`` changes outside read responses,       defined only in a read's response
+          which the bridge does not load.                         cycle (section 7)
+========  ======================================================  ===================================
+
+The tool's proof did not settle 12 and 91 within its time, although
+neither changes a partition output in functional mode. The bench runs
+passed on the RTL of both revisions (``--only bench``, 15 of 15 items
+each).
