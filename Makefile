@@ -119,8 +119,10 @@ MACRO_LEFS     := $(foreach name,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_
 .PHONY: macro_pins
 macro_pins: $(MACRO_PINS_GDS)
 
-$(MACRO_PINS_GDS): flow/common/macro_pins_gds.py $(MACRO_LEFS)
-	@mkdir -p $(dir $@)
+build/macro_pins/pins.stamp: FORCE
+	$(call stamp,flow/common/macro_pins_gds.py $(MACRO_LEFS),)
+
+$(MACRO_PINS_GDS): build/macro_pins/pins.stamp
 	python3 flow/common/macro_pins_gds.py $@ $(MACRO_LEFS)
 
 $(CHAIN_BUILD)/6_final.gds: $(CHAIN_BUILD)/5_route.odb $(MACRO_PINS_GDS)

@@ -141,3 +141,27 @@ and build/handoff/final. Each holds the GDS and netlist of both levels
 LEF and the Liberty, SPEF and mean flop insertion of each corner (slow,
 typ, fast) of both levels, the SDC of each mode of both levels, and a
 SHA256SUMS list. The top's GDS contains the partitions.
+
+9. Timing across the partition boundary
+=======================================
+
+The partition's Liberty views are written from the routed layout, one
+corner to a session, and model each arc from the partition's pins. They
+leave out the following effects, which the top's sign-off therefore does
+not see:
+
+- The wire inside the partition from an input pin to its first cell. At
+  SS it adds up to 23 ps of slew before that cell (run chain_close).
+- The input slew's effect on the first cells inside, hold buffers
+  included. Two scan paths of the final revision met timing at the top's
+  sign-off and were 19.7 ps short flat, with 175 ps of slew at the
+  partition's ``scan_in`` pin (run top_final).
+- The clock pin's slew and load as seen by the partition's own tree,
+  which the mean flop insertion gives for one slew only.
+
+Each input pin of the partition's views therefore carries a slew limit of
+280 ps, 40 ps below the cells' 320 ps, which the top's repair and sign-off
+both read. A chip that uses the block's own views inherits the same gap at
+its boundary and must time the block flat with the partitions' netlists
+and parasitics, setup, hold and slew at every pin, as ``make flat_timing``
+does here.

@@ -418,7 +418,10 @@ if {$mode eq "func"} {
     foreach driver $weak_drivers {
         set master [[$driver getMaster] getName]
         if {[regexp {^BUF} $master] && $master ne [$strongest getName]} {
+            # The tree step placed it FIRM, where the wider cell can overlap a
+            # neighbour, so it is legalised with the new cells.
             $driver swapMaster $strongest
+            $driver setPlacementStatus PLACED
             utl::info FLW 973 "[$driver getName]: $master to [$strongest getName] for its far clock pins"
         }
     }

@@ -98,13 +98,13 @@ OpenROAD-flow-scripts.
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: model checks, `signoff` on lock, design, bench, mutants and coverage, the partition through placement, the floorplan check, scan shift on the placed partition and the early sign-off of both levels |
-| `make signoff` | every level of the base to GDS, the full `signoff` run of each, and the project's own checks below |
-| `make signoff_final` | the final revision: partition and top from the base's floorplans, `signoff` in variant `final`, and the floorplan comparison with the base |
+| `make signoff` | both revisions: every level to GDS (ECOs included), the full `signoff` run of each level and every own check of each revision, two builds side by side; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass |
+| `make signoff_base`, `make signoff_final` | the same for one revision; the final's partition and top start from the base's floorplans |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
 | `make handoff` | the hand-off set of each revision in build/handoff/base and build/handoff/final (doc/integration.rst, section 8) |
 | `make abstract_chain`, `make abstract_top` | hand-off views: LEF, netlist, and Liberty, SPEF and mean flop insertion of each corner |
 | `make final_src` | the final revision's sources: a copy with eco/*.patch applied, in build/final/src |
-| `make flat_timing` | flat timing of the top with the eight partitions, SS and FF, both modes, with clock balance across the levels |
+| `make flat_timing` | flat timing of the top with the eight partitions, SS and FF, both modes: setup, hold, slew at every pin and clock balance across the levels |
 | `make scan_shift`, `make scan_shift_top` | scan shift simulation through every chain of the partition, and of the top flat |
 | `make check_floorplan`, `make check_top_floorplan` | placed partition and routed top against the floorplan and scan targets |
 | `make same_floorplan_final` | the final's register files, taps, rows, tracks and grid against the base floorplan |
