@@ -124,9 +124,9 @@ summary=$out/summary.txt
     echo "chain netlist   $chain_netlist"
     echo "chain SPEF      SS $chain_spef_slow, FF $chain_spef_fast"
     echo
-    printf "%-9s %8s %9s %5s %8s %9s %5s %8s %8s %8s %8s %6s %10s %6s %s\n" \
+    printf "%-9s %8s %9s %5s %8s %9s %5s %8s %8s %8s %8s %6s %5s %10s %6s %s\n" \
         session setup "setup TNS" viol hold "hold TNS" viol \
-        "P setup" "P hold" "I setup" "I hold" uncon annotation time verdict
+        "P setup" "P hold" "I setup" "I hold" uncon slew annotation time verdict
 } >"$summary"
 
 for session in $sessions; do
@@ -139,6 +139,7 @@ for session in $sessions; do
     into_hold=$(figure $session hold_into_partition_ps)
     from_hold=$(figure $session hold_from_partition_ps)
     partition_setup=$(printf "%s\n%s\n" "$into_setup" "$from_setup" | grep -v none | sort -g | head -1)
+    slew=$(figure $session slew_violations)
     partition_hold=$(printf "%s\n%s\n" "$into_hold" "$from_hold" | grep -v none | sort -g | head -1)
     if [ "$verdict" = ok ]; then
         problems=()
@@ -150,7 +151,6 @@ for session in $sessions; do
         if [ -n "$annotation" ] && [ "$annotation" != pass ]; then
             problems+=("annotation $annotation")
         fi
-        slew=$(figure $session slew_violations)
         if [ -z "$slew" ]; then
             problems+=("slew figures missing")
         elif [ "$slew" != 0 ]; then
@@ -166,17 +166,18 @@ for session in $sessions; do
         fi
     fi
     [ "$verdict" = ok ] || failed=1
-    printf "%-9s %8s %9s %5s %8s %9s %5s %8s %8s %8s %8s %6s %10s %5ss %s\n" \
+    printf "%-9s %8s %9s %5s %8s %9s %5s %8s %8s %8s %8s %6s %5s %10s %5ss %s\n" \
         "$session" "${setup:--}" "$(figure $session setup_tns_ps)" "$(figure $session setup_violations)" \
         "${hold:--}" "$(figure $session hold_tns_ps)" "$(figure $session hold_violations)" \
         "${partition_setup:--}" "${partition_hold:--}" \
         "$(figure $session setup_inside_partition_ps)" "$(figure $session hold_inside_partition_ps)" \
-        "$(figure $session unconstrained_endpoints)" "${annotation:--}" "${seconds[$session]}" "$verdict" >>"$summary"
+        "$(figure $session unconstrained_endpoints)" "${slew:--}" "${annotation:--}" "${seconds[$session]}" "$verdict" >>"$summary"
 done
 
 {
     echo
     echo "P: paths that start or end inside a partition. I: paths inside one partition."
+    echo "slew: pins over their slew limit, partition cells included."
     echo
     echo "Port budget reference (at_mean_arrival over the top's own registers)"
     echo

@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set eco_slew_margin 40
+set eco_max_wire 60
 remove_fillers
 
 # ===========================================================================
@@ -510,9 +511,12 @@ if {$mode eq "func"} {
     # of every net, and the extracted ones are read back for hold. Routed,
     # the slew of pins over 200 ps read a median 1.24 to 1.34 times the
     # placement estimate and 1.8 at the 99th percentile, so the margin is
-    # 40%, and the slew stage after the last route catches the rest.
+    # 40%, and the slew stage after the last route catches the rest. The
+    # pins that still failed after a new route were on nets of 110 um from
+    # a partition's cfg_rsp_rdata pin to the read multiplexer, at twice
+    # their estimate, so no net is left longer than 60 um.
     estimate_parasitics -placement
-    repair_design -slew_margin $::eco_slew_margin -cap_margin 20
+    repair_design -slew_margin $::eco_slew_margin -cap_margin 20 -max_wire_length $::eco_max_wire
     read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
 }
 
@@ -534,7 +538,7 @@ set_dont_use [get_lib_cells */HB*]
 # repair never saw.
 if {$mode eq "shift"} {
     estimate_parasitics -placement
-    repair_design -slew_margin $::eco_slew_margin -cap_margin 20
+    repair_design -slew_margin $::eco_slew_margin -cap_margin 20 -max_wire_length $::eco_max_wire
 }
 
 # ===========================================================================
