@@ -36,7 +36,7 @@ CHAIN_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # on ORFS's command line.
 CHAIN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-CHAIN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+CHAIN_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CHAIN_CONFIG) \
 	WORK_HOME=$(CHAIN_BUILD) \

@@ -206,12 +206,13 @@ port to partition clock pins, placed                176                 105
 port to partition clock pins, top_close             158.9 to 167.7      95.3 to 105.0
 port to partition clock pins, top_final             161.4 to 167.3      97.1 to 102.8
 slew at the partition clock pins, top_close         54.5 to 68.8        36.6 to 56.2
+slew at the partition clock pins, release           53.0 to 76.2        -
 partition clock pin to its flops, insertion view    233.1               151.5
 partition clock pin to its flops, flat, top_close   243.0 to 246.2      156.0 to 157.8
 partition flops (target of every top tap)           406, top_close      255, top_close
 spread of the partition clock pins                  10 at most          10 at most
-spread added by the pin slews                       3 at most           3 at most
-spread of the partitions' flop means                13 at most          13 at most
+spread added by the pin slews and boundary          7 at most           7 at most
+spread of the partitions' flop means                17 at most          17 at most
 ==================================================  ==================  ==================
 
 The insertion view is written for an ideal edge at the partition's clock
@@ -224,9 +225,12 @@ pin slew at SS and 0.11 ps at FF, and its pin by 0.56 and 0.43 ps. A late
 pin is therefore also a slow one, and its own tree adds about 0.3 ps of
 spread for every ps of pin spread, in the same direction. Read flat, the
 joined boundary net brings every copy 1 to 4 ps earlier than the partition
-alone at the same slew, within 1 ps of each other. The budget of the
-partitions' flop means is the 10 ps of the pins plus the 3 ps that their
-slews add. The two pins of a pair share their driver, so no buffer size on
+alone at the same slew, within 2 ps of each other. Nothing in the trunk
+bounds the range of the pin slews, which was 14 ps in top_close and 23 ps
+in the release run. At 0.17 ps per ps over a range of up to 30 ps, plus
+2 ps at the boundary, the slews add up to 7 ps to the 10 ps of the pins,
+so the partitions' flop means are budgeted 17 ps (11.9 ps in top_close,
+14.9 ps in the release run). The two pins of a pair share their driver, so no buffer size on
 the trunk can move one against the other. Equal drop wires, or a drop
 buffer of its own for each pin, would be needed to hold the flop means to
 10 ps.
@@ -258,11 +262,12 @@ the ``reg_clk`` registers) against the mean of the top's core registers,
 which is what the flat timing script measures. The skew of a set about its
 own mean is not part of it, because each level's own timing covers it, and
 neither is OCV between two flops that share no tree, because sign-off
-counts it on every path. It is shared as 13 ps for the spread of the
-partitions' flop means and 15 ps for the top's core registers against the
-partitions' average, target error included, which leaves 2 ps. The
-``reg_clk`` registers are held to the same 15 ps against the core
-registers.
+counts it on every path. A partition set lies at most half of its 17 ps
+spread from the partitions' average, and that average is held within
+20 ps of the top's core registers, target error included, which leaves
+1.5 ps. The ``reg_clk`` registers are held to the same 20 ps against the
+core registers. The flat timing script checks the 30 ps itself, and
+``make clock_spread`` the 17 ps.
 
 Hold delay on these paths is taken from buffers, whose delay scales
 between SS and FF like the wire and gates of the path, and not from the

@@ -54,7 +54,7 @@ final_floorplan = FLOORPLAN_DEF=$(1)/base_floorplan.def DIE_AREA= CORE_AREA= \
 	POST_FLOORPLAN_TCL=flow/final/floorplan_end.tcl
 FINAL_HOOKS := flow/final/floorplan_start.tcl flow/final/floorplan_check.tcl flow/final/floorplan_end.tcl
 
-FINAL_CHAIN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FINAL_CHAIN_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CHAIN_CONFIG) \
 	WORK_HOME=$(FINAL_CHAIN_BUILD) \
@@ -161,7 +161,7 @@ clean_chain_final:
 FINAL_TOP_BUILD := build/spur_canceller_final
 BASE_TOP_FLOORPLAN ?= $(TOP_BUILD)/2_floorplan.odb
 
-FINAL_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FINAL_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(FINAL_TOP_BUILD) \

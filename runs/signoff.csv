@@ -2,35 +2,35 @@ name,figure,value
 spur_canceller-base,bench_chain_msps,61.44
 spur_canceller-base,bench_latency_cycles,4
 spur_canceller-base,bench_suppression_factor,166.7
-spur_canceller-base,cell_area_um2,915.318
+spur_canceller-base,cell_area_um2,1051.79
 spur_canceller-base,core_area_um2,71287.1
 spur_canceller-base,die_area_um2,75938.9
 spur_canceller-base,excepted_endpoints,8
 spur_canceller-base,exceptions,8
-spur_canceller-base,hold_slack_ns,0.015028
+spur_canceller-base,hold_slack_ns,0.012341
 spur_canceller-base,max_delays_ns,1
 spur_canceller-base,period_ns,1
-spur_canceller-base,power_mw,118.128
-spur_canceller-base,setup_slack_ns,0.02993
+spur_canceller-base,power_mw,118.2
+spur_canceller-base,setup_slack_ns,0.025579
 spur_canceller-base,synth_cells,4233
 spur_canceller-base,timed_endpoints,6274
-spur_canceller-base,wire_length_um,108490
+spur_canceller-base,wire_length_um,111380
 spur_canceller-final,bench_chain_msps,61.44
 spur_canceller-final,bench_latency_cycles,4
 spur_canceller-final,bench_suppression_factor,166.7
-spur_canceller-final,cell_area_um2,886.726
+spur_canceller-final,cell_area_um2,1056.06
 spur_canceller-final,core_area_um2,71287.1
 spur_canceller-final,die_area_um2,75938.9
 spur_canceller-final,excepted_endpoints,8
 spur_canceller-final,exceptions,8
-spur_canceller-final,hold_slack_ns,0.006804
+spur_canceller-final,hold_slack_ns,0.014988
 spur_canceller-final,max_delays_ns,1
 spur_canceller-final,period_ns,1
-spur_canceller-final,power_mw,123.52
-spur_canceller-final,setup_slack_ns,0.054911
+spur_canceller-final,power_mw,123.788
+spur_canceller-final,setup_slack_ns,0.019525
 spur_canceller-final,synth_cells,4233
 spur_canceller-final,timed_endpoints,6274
-spur_canceller-final,wire_length_um,107601
+spur_canceller-final,wire_length_um,112161
 spur_chain-base,bench_chain_msps,61.44
 spur_chain-base,bench_latency_cycles,4
 spur_chain-base,bench_suppression_factor,166.7

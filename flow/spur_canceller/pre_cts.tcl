@@ -261,20 +261,27 @@ foreach point $tap_points {
     [$south findITerm Y] connect $drop_net
     lappend trunk_nets $drop_net
 
+    # Each partition's registers are split by x between two drop buffers.
+    # One drop for all 67 left its farthest pins 20 um away at 60.7 ps of
+    # slew at TT against 60, on a BUFx24.
     foreach index [list $first $last] {
-        set sinks [dict get $south_sinks $index]
-        set total 0
-        foreach iterm $sinks {
-            incr total [lindex [[$iterm getInst] getLocation] 0]
+        set sorted [lsort -integer -index 0 [lmap iterm [dict get $south_sinks $index] {
+            list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+        set half [expr {[llength $sorted] / 2}]
+        foreach side {0 1} sinks [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set total 0
+            foreach sink $sinks {
+                incr total [lindex $sink 0]
+            }
+            set drop [place_cell $drop_master "clock_drop_${index}_$side" [expr {$total / [llength $sinks]}] $drop_y]
+            set leaf_net [clock_net "clock_drop_${index}_${side}_y"]
+            [$drop findITerm A] connect $drop_net
+            [$drop findITerm Y] connect $leaf_net
+            foreach sink $sinks {
+                [lindex $sink 1] connect $leaf_net
+            }
+            utl::info FLW 1104 "[$leaf_net getName]: [llength $sinks] sample registers"
         }
-        set drop [place_cell $drop_master "clock_drop_$index" [expr {$total / [llength $sinks]}] $drop_y]
-        set leaf_net [clock_net "clock_drop_${index}_y"]
-        [$drop findITerm A] connect $drop_net
-        [$drop findITerm Y] connect $leaf_net
-        foreach iterm $sinks {
-            $iterm connect $leaf_net
-        }
-        utl::info FLW 1104 "[$leaf_net getName]: [llength $sinks] sample registers"
     }
 }
 

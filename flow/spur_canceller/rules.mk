@@ -21,7 +21,7 @@ TOP_CHAIN_INSERTION := $(foreach corner,slow fast,$(TOP_CHAIN_VIEWS)/spur_chain_
 # on ORFS's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_BUILD) \

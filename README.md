@@ -19,14 +19,14 @@ strip of sample registers and the north strip of the register block, with
 the core clock trunk and its drops down the channels in red (run
 top_close; M2 and M4 to M7 hidden).
 
-## Release 1.0
+## Sign-off status
 
-Release 1.0 is the state of this commit. Its figures come from the runs
-named in the table, made on the flow scripts of commit 269944d; later
-commits changed records, documents, the four-state script's choice of
-design description and the inputs that a synthesis stamp hashes. The base
-RTL is frozen since commit c1a3295, and the final revision is the base
-with eco/final_rtl.patch applied.
+The figures below come from the runs named in the table, made on the
+flow scripts of commit 269944d. Later commits changed the top's flow (a
+slew stage after the last route, the scan hand-over at the partition
+pins, two drop buffers a partition, an input slew limit in the partition
+views) and make `make signoff` cover both revisions; the figures of that
+run replace these once it has been made. Release 1.0 is not declared here.
 
 What is signed off:
 
