@@ -19,6 +19,13 @@ define run_step
 	    echo "step $(1) ended, exit $$code"
 endef
 
+# The base top's synthesis reads the partition's Liberty where it exists
+# and its floorplan the partition's LEF, so in a sign-off run they wait
+# for the partition's views. CI synthesises the top without them.
+ifneq ($(filter step.% signoff signoff_base signoff_final,$(MAKECMDGOALS)),)
+$(TOP_BUILD)/synth.stamp: | $(TOP_CHAIN_LIBS) $(TOP_CHAIN_LEF)
+endif
+
 # ===========================================================================
 # Base
 # ===========================================================================
