@@ -137,6 +137,7 @@ CHAIN_VIEWS   := $(CHAIN_BUILD)/spur_chain.lef $(foreach corner,$(CHAIN_CORNERS)
 abstract_chain: $(CHAIN_VIEWS)
 
 $(CHAIN_BUILD)/abstract.sdc: constraints/spur_chain_func.sdc
+	@mkdir -p $(dir $@)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 $(CHAIN_BUILD)/spur_chain.lef: $(CHAIN_BUILD)/6_final.gds flow/common/abstract.tcl

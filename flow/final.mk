@@ -137,6 +137,7 @@ FINAL_CHAIN_VIEWS := $(FINAL_CHAIN_BUILD)/spur_chain.lef $(foreach corner,$(CHAI
 abstract_chain_final: $(FINAL_CHAIN_VIEWS)
 
 $(FINAL_CHAIN_BUILD)/abstract.sdc: constraints/spur_chain_func.sdc
+	@mkdir -p $(dir $@)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 $(FINAL_CHAIN_BUILD)/spur_chain.lef: $(FINAL_CHAIN_BUILD)/6_final.gds flow/common/abstract.tcl
@@ -269,6 +270,7 @@ FINAL_TOP_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $(abspath $(FINAL_CHAIN_BUILD))/spur_
 abstract_top_final: $(FINAL_TOP_VIEWS)
 
 $(FINAL_TOP_BUILD)/abstract.sdc: constraints/spur_canceller_func.sdc
+	@mkdir -p $(dir $@)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 $(FINAL_TOP_BUILD)/spur_canceller.lef: $(FINAL_TOP_BUILD)/6_final.gds flow/common/abstract.tcl

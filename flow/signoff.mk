@@ -8,7 +8,7 @@
 # The two revisions build side by side, each flow at its own fixed thread
 # count.
 STEP_DIR      := build/signoff/steps
-SIGNOFF_LANES := 2
+SIGNOFF_LANES := 3
 
 # step name, command: runs the command once, keeps its log and status
 define run_step

@@ -134,6 +134,7 @@ TOP_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $(abspath $(TOP_CHAIN_VIEWS))/spur_chain_ty
 abstract_top: $(TOP_VIEWS)
 
 $(TOP_BUILD)/abstract.sdc: constraints/spur_canceller_func.sdc
+	@mkdir -p $(dir $@)
 	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 $(TOP_BUILD)/spur_canceller.lef: $(TOP_BUILD)/6_final.gds flow/common/abstract.tcl

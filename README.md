@@ -98,7 +98,7 @@ OpenROAD-flow-scripts.
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: model checks, `signoff` on lock, design, bench, mutants and coverage, the partition through placement, the floorplan check, scan shift on the placed partition and the early sign-off of both levels |
-| `make signoff` | both revisions: every level to GDS (ECOs included), the full `signoff` run of each level and every own check of each revision, two builds side by side; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass |
+| `make signoff` | both revisions: every level to GDS (ECOs included), the full `signoff` run of each level and every own check of each revision, three make jobs side by side, each flow at 8 threads; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass |
 | `make signoff_base`, `make signoff_final` | the same for one revision; the final's partition and top start from the base's floorplans |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
 | `make handoff` | the hand-off set of each revision in build/handoff/base and build/handoff/final (doc/integration.rst, section 8) |
