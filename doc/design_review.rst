@@ -113,17 +113,18 @@ R28    At 96 nm the trunk needs 72 nm of spacing, not 64,  minor     Falls away 
 R29    The south tap, a BUFx8 on a 155 um drop with no     serious   The south tap is a BUFx24. The channel still holds  top_trunk: clock slew at TT
        repeater, gives 80 ps of slew at TT at the drop               no repeater, so the drop's slew is read from the    (runs/)
        buffers against 60 ps.                                        routed layout.
-R30    One BUFx16f at the channel driving 66 or 68         minor     Each drop buffer stands amid its partition's        top_trunk: clock slew and
-       registers along a 40 um spine gives up to 69 ps               registers, which halves the spine.                  port register spread
-       at TT at the far registers.
+R30    One BUFx16f at the channel driving 66 or 68         minor     Two drop buffers stand amid their partition's       top_trunk, top_split:
+       registers along a 40 um spine gives up to 69 ps               registers, each with the half on its side.          clock slew and port
+       at TT at the far registers.                                                                                       register spread
 R31    The root buffer's net reads 63.6 ps of slew at SS   minor     Sign-off's limit is at TT, where the root net       top_trunk: clock slew at TT
        (46 to 51 ps at TT).                                          reads 46 to 51 ps. No change.
 R32    The sample window took 15 ps of setup, while        minor     The window takes 25 ps: 254 ps at SS.               top_trunk: slack on rx_in_*
        SDFHx1 needs 21 to 26 ps at SS at the planned
        slews.
-R33    R9's 30 ps had no definition and no budget, and     minor     The 30 ps is each flop's nominal arrival against    flat_timing (runs/)
-       OCV between trees that share no cell exceeds it.              the mean of all core flops at each corner, shared
-                                                                     10/10/10 ps between pin spread, the partition's
-                                                                     own flops and the top's taps. OCV is counted on
+R33    R9's 30 ps had no definition and no budget, and     minor     The 30 ps is each register set's mean arrival       flat_timing,
+       OCV between trees that share no cell exceeds it.              against the top's core registers at each corner,    clock_spread (runs/)
+                                                                     shared as 17 ps for the spread of the partitions'
+                                                                     flop means and 20 ps for their average
+                                                                     (specification, section 3.4). OCV is counted on
                                                                      every path by sign-off.
 =====  ==================================================  ========  ==================================================  ==============================

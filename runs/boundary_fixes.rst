@@ -41,9 +41,9 @@ The fix has two parts. The ECO's repair now keeps a 40% margin and leaves
 no wire longer than 60 um, and a new stage after the last detailed route
 (flow/spur_canceller/slew_eco.tcl) extracts the routed top, lists every
 pin above 97% of its limit, upsizes its driver and routes again, then
-reads the new route once more. Its first trial, with the margin alone,
-found the same class twice, on two 110 um nets from ``u_chain0``'s
-``cfg_rsp_rdata`` to the multiplexer:
+reads the new route once more. Its first trial (run top_wire_trial), with
+the margin alone, found the same class twice, on two 110 um nets from
+``u_chain0``'s ``cfg_rsp_rdata`` to the multiplexer:
 
 ::
 
@@ -54,7 +54,7 @@ found the same class twice, on two 110 um nets from ``u_chain0``'s
 
 With wires bounded at 60 um the ECO added about 660 buffers in each top,
 and the stage after the last route found no pin above 97% in either
-revision.
+revision (runs top_drop_trial, top_split and the release run).
 
 2. Scan hand-over to the partitions
 ===================================
@@ -82,6 +82,18 @@ On the new placements it reads:
 
     [INFO FLW-1122] 32 scan hand-overs within 10 um of their partition pins
 
+The worst functional-mode setup slack at SS from a lockup latch into a
+partition, read flat (sta on the flat design with a report of the paths
+from ``scan_lockup*``, outside the project's scripts) on the layouts of
+top_close and top_final and on those of run top_split:
+
+================================  ============  ============
+Worst slack, latch to partition   base          final
+================================  ============  ============
+before (top_close, top_final)     +80.9 ps      -19.7 ps
+after                             +180.7 ps     +104.4 ps
+================================  ============  ============
+
 3. Slew at the partition inputs
 ===============================
 
@@ -100,12 +112,14 @@ pins at up to 600 ps. Inside, the partition's wire from the pin to its
 first cell adds up to 23 ps at SS (run chain_close, all inputs at one
 slew). Each input pin of the views now carries a 280 ps limit, which the
 top's repair meets at placement (58 nets, 174 buffers) and sign-off reads.
+Flat timing of run top_split then found no pin over its limit in either
+revision, at SS or FF, in either mode.
 
 4. Clock pins of the sample registers
 =====================================
 
 With the ECO's wire bound, both tops failed sign-off's clock-pin slew on
-sample registers at the far ends of a drop net:
+sample registers at the far ends of a drop net (run top_drop_trial):
 
 ::
 
@@ -116,7 +130,8 @@ Each drop buffer, already the strongest BUFx24, drove its partition's 67
 sample registers, the farthest 19 to 20 um away, and the south strip's
 added repair buffers lengthened its routed wires. The tree step now splits
 each partition's sample registers by x between two drop buffers, and
-sign-off read no clock pin over 60 ps in either revision.
+sign-off read no clock pin over 60 ps in either revision (run top_split,
+34.7 and 33.6 ps at TT).
 
 5. Not checked
 ==============

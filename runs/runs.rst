@@ -30,4 +30,9 @@ top_drop_eco           sign-off, part  +29.9         0           +15.0       -  
 top_close              sign-off        +29.9         0           +15.0       0         0      915 (top cells alone)
 chain_final            sign-off        +55.3         0           +3.8        0         0      2,960
 top_final              sign-off        +54.9         0           +6.8        0         0      887 (top cells alone)
+top_wire_trial final   routing         -             -           -           0         -      -
+top_drop_trial base    sign-off        +33.0         0           +0.8        0         0      949 (top cells alone)
+top_drop_trial final   sign-off        +26.9         0           +13.3       0         0      1,061 (top cells alone)
+top_split base         sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
+top_split final        sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================
