@@ -50,17 +50,17 @@ the LEF of the hand-off set.
 ==================
 
 The mean clock arrival at the block's registers, from the clock pins, is
-given below for the base revision (run top_close). A chip clock tree
-balances the block against its neighbours with these figures.
+given below for both revisions (release run of commit 49d354f). A chip
+clock tree balances the block against its neighbours with these figures.
 
 =====================================  ===========  ===========  ===========
-Clock arrival (ps)                     SS           TT           FF
+Clock arrival (ps), base / final       SS           TT           FF
 =====================================  ===========  ===========  ===========
-``core_clk``, mean of the top's own    418          309          247
+``core_clk``, mean of the top's own    417 / 436    307 / 320    244 / 253
 registers (sign-off)
-``core_clk``, mean of all core flops   406          -            255
+``core_clk``, mean of all core flops   405 / 418    -            254 / 264
 (flat timing)
-``reg_clk``, mean of its registers     413          303          238
+``reg_clk``, mean of its registers     423 / 427    309 / 311    242 / 242
 =====================================  ===========  ===========  ===========
 
 The hand-off set carries each corner's mean flop insertion of both levels

@@ -91,23 +91,26 @@ Only the rising edge was read.
 ==================
 
 The budget of 13 ps above was derived from top_close alone. The layouts
-of run top_split, with the top's drop buffers split and the ECO's repair
-changed, read as follows (``make clock_spread``):
+of the release run (runs/release.rst), with the top's drop buffers split
+and the ECO's repair changed, read as follows (``make clock_spread`` in
+``make signoff``):
 
 ============================================  ===========  ===========  ===========  ===========
 Item (ps)                                     base         base         final        final
                                               SS           FF           SS           FF
 ============================================  ===========  ===========  ===========  ===========
-spread of the pins                            9.6          7.0          7.2          7.7
-range of the pin slews                        23.1         14.2         18.4         22.2
-spread of the own insertion                   5.4          1.4          4.2          2.5
-of it, from the pin slew                      3.8          1.6          2.8          2.1
-of it, at the boundary                        1.7          0.4          1.4          0.7
-spread of the flop means                      14.9         8.3          10.3         9.5
+spread of the pins                            9.6          9.9          7.2          7.7
+range of the pin slews                        23.1         27.7         18.4         22.2
+spread of the own insertion                   5.4          3.2          4.2          2.5
+of it, from the pin slew                      3.8          2.9          2.8          2.1
+of it, at the boundary                        1.7          0.7          1.4          0.7
+spread of the flop means                      14.9         13.1         10.3         9.5
 ============================================  ===========  ===========  ===========  ===========
 
-The base missed 13 ps at SS, with one pin (``u_chain4``) at 76.2 ps of
-slew against 53.0 at the fastest. Nothing in the trunk bounds that range,
+The base missed 13 ps at SS in run top_split, on the same layout before
+the release run, with one pin (``u_chain4``) at 76.2 ps of slew against
+53.0 at the fastest, and its FF figure in the release run, 13.1 ps, is
+over 13 ps too. Nothing in the trunk bounds that range,
 so the plan's section 3.4 now derives the budget from the slope and a
 slew range of up to 30 ps: 10 ps at the pins, 5 ps from the slews and
 2 ps at the boundary, 17 ps in all. R9's 30 ps, which the flat timing

@@ -35,4 +35,8 @@ top_drop_trial base    sign-off        +33.0         0           +0.8        0  
 top_drop_trial final   sign-off        +26.9         0           +13.3       0         0      1,061 (top cells alone)
 top_split base         sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
 top_split final        sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
+release chain base     sign-off        +55.9         0           +5.5        0         0      2,801
+release top base       sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
+release chain final    sign-off        +55.3         0           +3.8        0         0      2,960
+release top final      sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

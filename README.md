@@ -16,61 +16,56 @@ which adds frequency tracking.
 The routed base top, 392.4 x 193.5 um: the eight partitions' cells and
 register files (dark, at each partition's west edge) between the south
 strip of sample registers and the north strip of the register block, with
-the core clock trunk and its drops down the channels in red (run
-top_close; M2 and M4 to M7 hidden).
+the core clock trunk and its drops down the channels in red (release
+run of commit 49d354f; M2 and M4 to M7 hidden).
 
-## Sign-off status
+## Release 1.0
 
-The figures below come from the runs named in the table, made on the
-flow scripts of commit 269944d. Later commits changed the top's flow (a
-slew stage after the last route, the scan hand-over at the partition
-pins, two drop buffers a partition, an input slew limit in the partition
-views) and make `make signoff` cover both revisions; the figures of that
-run replace these once it has been made. Release 1.0 is not declared here.
+Release 1.0 is commit 49d354f. One `make signoff` from a clean clone of
+that commit, with build/ empty and every flow at 8 threads, built both
+revisions to GDS, ECOs included, and gave SIGNOFF PASS at both levels of
+both revisions with every own check passing, in 134 minutes; `make
+handoff` then built both hand-off sets in 140 seconds (run
+release_49d354f, runs/release.rst). The figures below come from that run.
+CI (`.ci/run`) passed on the same commit in a fresh clone with an empty
+HOME. The run left nothing out. Later commits change only records and
+documents.
 
-What is signed off:
+| Level or check | Base | Final |
+|---|---|---|
+| `spur_chain` (`signoff`) | SIGNOFF PASS | SIGNOFF PASS |
+| `spur_canceller` (`signoff`, `levels` on the partition's run) | SIGNOFF PASS | SIGNOFF PASS |
+| flat timing: setup SS, hold FF, slew, R9 | pass: +21.7 ps, +5.7 ps, 0 pins over, -16.5 to +20.3 ps | pass: +16.4 ps, +5.3 ps, 0 pins over, -21.9 to +17.2 ps |
+| scan shift: 4 partition chains, 32 top chains flat | pass | pass |
+| partition clock spread (flop means, budget 17 ps) | pass: 14.9 ps SS, 13.1 ps FF | pass: 10.3 ps SS, 9.5 ps FF |
+| four-state simulation | pass | pass |
+| floorplan checks, partition and top | pass | pass |
+| SLVT share, partition and top (at most 35%) | 14.29%, 8.27% | 13.35%, 7.80% |
+| final floorplan against the base | - | pass |
 
-- Base `spur_chain`: **SIGNOFF PASS** (run chain_close).
-- Base `spur_canceller`: **SIGNOFF PASS** (run top_close), with
-  `levels` passed on the partition of chain_close.
-- Final `spur_chain` (variant `final`): **SIGNOFF PASS** (run chain_final),
-  built from the base's floorplan database.
-- Final `spur_canceller` (variant `final`): **not signed off** (run
-  top_final). One pin reads 324 ps of slew at SS against 320 (listed in
-  signoff/pending with its cause); every other check passes.
-- The project's own checks pass on the base: flat timing across the
-  hierarchy (R9 within 17.1 ps), scan shift through all 4 partition chains
-  and all 32 top chains, the four-state simulation, the SLVT share and the
-  floorplan checks of both levels. On the final they pass but for flat
-  timing, which finds two functional-mode scan paths 19.7 ps short at SS
-  (signoff/pending, runs/final.rst).
-- `make signoff` and `make signoff_final` were not run end to end from a
-  clean checkout in one piece: every stage and check of them was, on this
-  commit's scripts, in the runs named here.
+The figures against the targets, from the same run:
 
-The table below gives the targets against the measured results.
-
-| Target | Limit | Base | Final | Run |
-|---|---|---|---|---|
-| core clock, setup at SS, partition | 1.0 GHz | +55.9 ps | +55.3 ps | chain_close, chain_final |
-| core clock, setup at SS, top | 1.0 GHz | +29.9 ps | +54.9 ps | top_close, top_final |
-| register clock | 500 MHz | inside the top's setup figure | same | top_close |
-| hold at FF, partition | >= 0 | +5.5 ps | +3.8 ps | chain_close, chain_final |
-| hold, top, func and shift | >= 0 | +15.0 ps (FF) | +6.8 ps (FF) | top_close, top_final |
-| flat timing, setup SS and hold FF | >= 0 | +27.0 ps, +5.7 ps | -19.7 ps (2 scan paths), +5.3 ps (pending) | top_close, top_final (flat) |
-| clock balance across levels (R9) | within 30 ps | -14.5 to +17.1 ps | -14.5 to +15.4 ps | top_close, top_final (flat) |
-| partition clock pins, spread | 10 ps (plan, section 3.4) | 8.2 ps SS, 7.5 ps FF at the pins; flop means 11.9 ps | - | top_trunk_eco, top_close |
-| clock-pin slew | 60 ps at TT | 58.4 ps | 53.6 ps | top_close, top_final |
-| slew, capacitance | Liberty | pass | 1 pin at 324 ps (pending) | top_close, top_final |
-| latency, port to port | at most 7 cycles | 4 cycles | 4 cycles | bench |
-| throughput per chain | 61.44 Msps | 61.44 Msps | 61.44 Msps | bench, test=workload |
-| SLVT share | at most 35% of cells | 14.3% partition, 8.0% top | 13.4% partition, 8.4% top | chain_close, top_close, chain_final, top_final |
-| static IR drop | 1.5% per level | 0.38% partition, 1.30% top | 0.67% partition, 1.36% top | chain_close, top_close, chain_final, top_final |
-| partition outline | 50% at RTL freeze | 728 x 562 rows, 5,986.4 um2 die, 50.0% placed | same outline, 52.8% placed | chain_close, chain_final |
-| partition cells | 25,000 planned | 19,615 synthesized | 20,756 synthesized | chain_close, chain_final |
-| top die | about 2:1, channels at most 12 um | 392.4 x 193.5 um, 2.03, channels 9.936 um | same | top_close |
-| DRC | no marker beyond a stock block's | 0 and 0 | 0 and 0 | all four |
-| mutants, coverage | signoff bars, 90% | pass; 100% lines and branches | pass; 100% lines and branches | all four |
+| Target | Limit | Base | Final |
+|---|---|---|---|
+| core clock, setup at SS, partition | 1.0 GHz | +55.9 ps | +55.3 ps |
+| core clock, setup at SS, top | 1.0 GHz | +25.6 ps | +19.5 ps |
+| register clock | 500 MHz | inside the top's setup figure | same |
+| hold at FF, partition | >= 0 | +5.5 ps | +3.8 ps |
+| hold at FF, top, func and shift | >= 0 | +12.3 ps | +15.0 ps |
+| clock balance across levels (R9) | within 30 ps | -16.5 to +20.3 ps | -21.9 to +17.2 ps |
+| partition clock pins, spread | 10 ps (plan, section 3.4) | 9.6 ps SS, 9.9 ps FF | 7.2 ps SS, 7.7 ps FF |
+| clock-pin slew | 60 ps at TT | 34.7 ps | 33.6 ps |
+| slew, capacitance | Liberty, partition inputs 280 ps | pass | pass |
+| latency, port to port | at most 7 cycles | 4 cycles | 4 cycles |
+| throughput per chain | 61.44 Msps | 61.44 Msps | 61.44 Msps |
+| static IR drop | 1.5% per level | 0.38% partition, 1.30% top | 0.67% partition, 1.36% top |
+| power at TT | - | 14.4 mW partition, 118.2 mW top | 15.1 mW partition, 123.8 mW top |
+| partition outline | 50% at RTL freeze | 728 x 562 rows, 5,986.4 um2 die, 50.0% placed | same outline, 52.8% placed |
+| partition cells | 25,000 planned | 19,615 synthesized | 20,756 synthesized |
+| top die | about 2:1, channels at most 12 um | 392.4 x 193.5 um, 2.03, channels 9.936 um | same |
+| DRC | no marker beyond a stock block's | 0 and 0 | 0 and 0 |
+| mutants (all, control) | signoff bars | 90.0%, 85.0% partition; 96.7%, 95.0% top | same |
+| coverage, lines and branches | 90% | 100% | 100% |
 
 The SRAMs' power (1.2 and 2.0 mW) is the specification's estimate, and
 their timing rests on the kit's typical-only model with a 10% derate, so
@@ -79,12 +74,17 @@ the chip grid of the integration notes, section 4. The loop stability of
 frequency tracking awaits the modem systems team; the final revision's
 documents state only the settings that were simulated.
 
-Open items: the final top's slew pin and the final's flat timing
-(signoff/pending, runs/final.rst); the spread of the
-partitions' mean flop arrivals (11.9 ps against the 10 ps that the plan
-gives the pin spread); six surviving mutants of the partition's run that
-change no specified outcome (runs/bench.rst); the partition's own tree
-(233 ps at SS) was not shortened.
+Open items and known weaknesses: six mutants of the partition's run
+survive in each revision and change only outcomes that the interface
+specification leaves free (response cycles within the access bound, slot
+order, power), so they stay listed (runs/bench.rst). The partitions' flop
+means spread up to 14.9 ps at SS against the 10 ps of the pins; the plan
+derives a 17 ps budget from the range of the pin slews, which nothing in
+the trunk bounds (runs/clock_spread.rst). The partition's own tree (233 ps
+at SS) was not shortened. The slew stage after the top's last route
+repairs by driver size and routes once more, and its second reading only
+reports. The final partition's mutant survivors were found by the tool's
+own run and not each applied by hand in this release.
 
 ## Tools
 
@@ -122,4 +122,4 @@ to build/, which may be a link to a cache folder.
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: what the chip sees of the block, the hand-off set and the chip grid assumed for its IR run
 - runs/: the table of runs (runs/runs.rst) and a record of each run that decided something
-- signoff/pending: every open sign-off item with its figure and cause
+- signoff/pending: an open sign-off item with its figure and cause, when there is one (none at this release)
