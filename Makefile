@@ -75,7 +75,7 @@ $(CHAIN_BUILD)/2_floorplan.odb: $(CHAIN_BUILD)/floorplan.stamp
 	$(CHAIN_ORFS) do-floorplan
 
 # global placement, scan chains, repair and detailed placement
-CHAIN_PLACE_TCL := flow/spur_chain/stitch.tcl flow/common/scan_stitch.tcl flow/spur_chain/pre_resize.tcl \
+CHAIN_PLACE_TCL := flow/spur_chain/stitch.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/spur_chain/pre_resize.tcl \
 	flow/spur_chain/post_place.tcl
 
 $(CHAIN_BUILD)/place.stamp: $(CHAIN_BUILD)/2_floorplan.odb FORCE
@@ -176,6 +176,20 @@ check_floorplan: place_chain
 check_top_floorplan:
 	CHECK_ODB=build/spur_canceller/6_final.odb CHECK_CONFIG=flow/spur_canceller/config.mk \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl
+
+# Spare groups and their reach in each level's layout. A partition group
+# holds 15 spares and its tie, a top group 5 and its tie.
+SPARE_GROUP_CHAIN := 16
+SPARE_GROUP_TOP   := 6
+
+.PHONY: spare_reach_chain spare_reach_top
+spare_reach_chain:
+	CHECK_ODB=$(CHAIN_BUILD)/6_final.odb CHECK_CONFIG=$(CHAIN_CONFIG) SPARE_GROUP_SIZE=$(SPARE_GROUP_CHAIN) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/spare_reach.tcl
+
+spare_reach_top:
+	CHECK_ODB=$(TOP_BUILD)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) SPARE_GROUP_SIZE=$(SPARE_GROUP_TOP) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/spare_reach.tcl
 
 # picture of the placed partition for the run record
 CHAIN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

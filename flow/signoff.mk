@@ -32,7 +32,7 @@ endif
 
 BASE_STEPS := base.spur_chain base.spur_canceller base.check_floorplan base.check_top_floorplan \
 	base.four_state base.scan_shift base.scan_shift_top base.flat_timing base.clock_spread \
-	base.vt_share_chain base.vt_share_top
+	base.vt_share_chain base.vt_share_top base.spare_reach_chain base.spare_reach_top
 
 .PHONY: $(addprefix step.,$(BASE_STEPS))
 
@@ -75,13 +75,19 @@ step.base.vt_share_top: $(TOP_BUILD)/6_final.gds
 	$(call run_step,base.vt_share_top,VT_INPUT=$(TOP_BUILD)/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
 
+step.base.spare_reach_chain: $(CHAIN_BUILD)/6_final.gds
+	$(call run_step,base.spare_reach_chain,$(MAKE) --no-print-directory spare_reach_chain)
+
+step.base.spare_reach_top: $(TOP_BUILD)/6_final.gds
+	$(call run_step,base.spare_reach_top,$(MAKE) --no-print-directory spare_reach_top)
+
 # ===========================================================================
 # Final
 # ===========================================================================
 
 FINAL_STEPS := final.spur_chain final.spur_canceller final.check_floorplan final.check_top_floorplan \
 	final.same_floorplan final.four_state final.scan_shift final.scan_shift_top final.flat_timing \
-	final.clock_spread final.vt_share_chain final.vt_share_top
+	final.clock_spread final.vt_share_chain final.vt_share_top final.spare_reach_chain final.spare_reach_top
 
 .PHONY: $(addprefix step.,$(FINAL_STEPS))
 
@@ -134,6 +140,13 @@ step.final.vt_share_chain: $(FINAL_CHAIN_BUILD)/6_final.gds
 step.final.vt_share_top: $(FINAL_TOP_BUILD)/6_final.gds
 	$(call run_step,final.vt_share_top,VT_INPUT=$(FINAL_TOP_BUILD)/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
+
+step.final.spare_reach_chain: $(FINAL_CHAIN_BUILD)/6_final.gds
+	$(call run_step,final.spare_reach_chain,$(MAKE) --no-print-directory spare_reach_chain \
+	    CHAIN_BUILD=$(FINAL_CHAIN_BUILD))
+
+step.final.spare_reach_top: $(FINAL_TOP_BUILD)/6_final.gds
+	$(call run_step,final.spare_reach_top,$(MAKE) --no-print-directory spare_reach_top TOP_BUILD=$(FINAL_TOP_BUILD))
 
 # ===========================================================================
 # Runs and summary

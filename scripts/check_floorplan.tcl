@@ -224,9 +224,10 @@ judge pin_sides [expr {[llength $misplaced] == 0}] \
 # Scan
 # ===========================================================================
 
-# scan_en reaches the gates through the buffer tree that repair builds.
+# scan_en reaches the gates through the buffer tree that repair builds,
+# which runs to 40 buffers deep at the south spare groups.
 proc reaches_through_buffers {net target} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         if {$net eq $target} {
             return 1
         }

@@ -66,7 +66,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 
 # global placement, scan chains, repair and detailed placement
 TOP_PLACE_TCL := flow/spur_canceller/stitch.tcl flow/spur_canceller/post_place.tcl \
-	flow/common/scan_stitch_top.tcl flow/common/scan_stitch.tcl
+	flow/common/spares.tcl flow/common/scan_stitch_top.tcl flow/common/scan_stitch.tcl
 
 place_top: $(TOP_BUILD)/3_place.odb
 
