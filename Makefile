@@ -205,6 +205,15 @@ runs/spur_chain_route.png: $(CHAIN_BUILD)/6_final.gds flow/common/layout_image.p
 	IMAGE_DEF=$(CHAIN_BUILD)/6_final.def IMAGE_LEFS='$(CHAIN_LEFS)' IMAGE_FILE=$@ \
 	    IMAGE_WIDTH=360 IMAGE_HEIGHT=1440 klayout -zz -r flow/common/layout_image.py
 
+# Spare groups show as the red wires of their tie nets, signal metal hidden.
+SPARE_IMAGE_NETS := spare_g*_low
+SPARE_IMAGE_HIDE := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+runs/spur_chain_spares.png: $(CHAIN_BUILD)/6_final.gds flow/common/layout_image.py
+	IMAGE_DEF=$(CHAIN_BUILD)/6_final.def IMAGE_LEFS='$(CHAIN_LEFS)' IMAGE_FILE=$@ \
+	    IMAGE_NETS='$(SPARE_IMAGE_NETS)' IMAGE_HIDE='$(SPARE_IMAGE_HIDE)' \
+	    IMAGE_WIDTH=360 IMAGE_HEIGHT=1440 klayout -zz -r flow/common/layout_image.py
+
 clean_chain:
 	rm -rf $(CHAIN_BUILD)
 

@@ -514,7 +514,10 @@ models (models/). A write takes the masked bits of the word, and a read in
 the cycle of a write to the same word returns the old word. The loop
 writes only the fields that it changes, through the write mask, so that a
 host write of the step state is never undone by a write-back. The mask is
-driven per field, so the mask pins of one field share a net.
+driven per field, so the mask pins of one field share a net. The plan SRAM
+is read only for data that is used, once by each slot of a lane that is on
+(section 6.6) and once by each host read of a plan entry, so none of its
+reads is speculative.
 
 The macros have typical Liberty only and carry a 10% derate. Their clock to
 output is 218 ps and their setup and hold 50 ps. For IR the plan SRAM is
@@ -874,3 +877,102 @@ synthesized netlist at SS, with ideal clocks and no wires, the path into
 stage 7 arrives at 662 ps with 289 ps of slack, and the path into stage 6
 has 298 ps, about as much as the weight add into stage 5 (303 ps). These
 figures are estimates until placement.
+
+15. Spare cells
+===============
+
+15.1 Purpose and mix
+--------------------
+
+Both levels of both revisions carry groups of spare cells, so that a
+functional fix found after the base layers are released can be made in
+the metal layers alone. A fix of this design is expected to need a gated
+enable, an extra register stage, or an inverted or masked status bit, and
+the spare mix of each level follows that list and the level's own cell
+use.
+
+The partition's commonest functions in the release 1.0 layout are
+buffering (2,856 cells), scan flops (2,185), XNOR2 (1,956), inversion
+(1,702), AO21 (1,616), NOR2 (1,463), OA21 (1,364) and NAND2 (1,237). The
+top's cells are mostly buffers (4,963 of 8,945), then inverters, AO21,
+AND2, NOR2, NAND2 and scan flops. The top holds no XOR or clock gate. The
+mix of one group at each level is listed below. Every spare is an LVT cell,
+like the flops and clock buffers.
+
+=====================  =====================  ========================
+Cell                   Partition group        Top group
+=====================  =====================  ========================
+INVx2                  2                      1
+BUFx2                  1                      -
+NAND2x1                2                      1
+NOR2x1                 2                      1
+AND2x2                 1                      -
+AO21x1                 1                      -
+AOI21x1                1                      1
+OAI21x1                1                      -
+XNOR2x1                1                      -
+SDFHx1 (scan flop)     2                      1
+ICGx1 (clock gate)     1                      -
+TIELOx1 (tie)          1                      1
+spares in a group      15                     5
+=====================  =====================  ========================
+
+15.2 Count and spread
+---------------------
+
+The groups are created after global placement and legalized with the
+rest of the cells. Every standard cell of a level's core must lie within
+20 um of the centre of a group, which bounds the new wire of a fix. The
+distance is measured from the placed database by ``make
+spare_reach_chain`` and ``make spare_reach_top``, which also hold every
+group to its full mix and every member to within 5 um of its group's
+centre.
+
+The partition's 14 groups stand in 14 rows, 10.8 um apart, alternately on
+the west and east quarter lines of the core. The SRAMs at the west edge
+hold no cells, so no group is moved for them. This gives about 1% of the
+partition's cells, and every cell lies within 17.6 um of a group at
+placement. The top's cells lie only in the two strips, because the
+channels between partitions hold no standard cells (section 10), so the
+channels carry no spares. A strip is long and narrow, so the spread and
+not the share sets the count: 16 groups along the north strip and 12 along
+the south strip leave every cell within 17.3 um of a group, with about
+1.5% of the top's routed cells as spares. The figures below come from the
+placement of the base revision (run spares_place in runs/).
+
+==============================  ===========  ===========  ===========
+Item                            Partition    Top, north   Top, south
+==============================  ===========  ===========  ===========
+groups                          14           16           12
+spares                          210          80           60
+tie cells                       14           16           12
+spare area                      29.60 um2    11.43 um2    8.57 um2
+share of the placed cells       1.08%        2.61% of the top's placed cells
+worst distance to a group       17.58 um     17.24 um (both strips)
+==============================  ===========  ===========  ===========
+
+The spares add 0.5 points to the partition's placed utilization (50.5%
+against 50.0% in release 1.0). The outline, pins, SRAM places and grid are
+unchanged.
+
+15.3 Connections
+----------------
+
+One TIELO in each group holds every spare input low, so that no input is
+tied to a rail directly, and every output is left open. The logic spares,
+the ties and the tie nets are ``dont_touch``, so that repair neither sizes
+nor removes them. The spare flops and clock gates stay free, since a
+``dont_touch`` clock sink stops the tree builder and repair cannot buffer
+scan enable past a ``dont_touch`` load. Each spare flop's clock pin is on
+the free clock net of its nearest flop (``core_clk`` in the partition,
+``core_clock`` or ``register_clock`` at the top), so the tree builder
+clocks it, its test enable is on ``scan_en``, and the scan stitch puts it
+in a chain. Using a spare flop therefore needs no new clock or scan wire.
+The spare clock gate's test enable is on ``scan_en``, and its clock pin is
+tied low. A metal-only change that uses it moves its clock pin to the
+nearest leaf of the core clock tree.
+
+The partition's four chains hold 2,213 scan flops in the base revision, of
+which 28 are spares, split into chains of 554, 553, 553 and 553 flops. The
+top's spare flops join the chains of the partition column in which they
+stand.

@@ -166,5 +166,10 @@ runs/spur_canceller_layout.png: $(TOP_BUILD)/6_final.gds flow/common/layout_imag
 	    IMAGE_FILE=$@ IMAGE_HIDE='$(TOP_IMAGE_HIDE)' IMAGE_NETS='$(TOP_IMAGE_NETS)' \
 	    IMAGE_WIDTH=1000 IMAGE_HEIGHT=494 klayout -zz -r flow/common/layout_image.py
 
+runs/spur_canceller_spares.png: $(TOP_BUILD)/6_final.gds flow/common/layout_image.py
+	IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_LEFS='$(TOP_LEFS)' IMAGE_FILE=$@ \
+	    IMAGE_NETS='$(SPARE_IMAGE_NETS)' IMAGE_HIDE='$(SPARE_IMAGE_HIDE)' \
+	    IMAGE_WIDTH=1600 IMAGE_HEIGHT=790 klayout -zz -r flow/common/layout_image.py
+
 clean_top:
 	rm -rf $(TOP_BUILD)
