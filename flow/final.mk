@@ -248,11 +248,10 @@ $(FINAL_TOP_BUILD)/eco.stamp: $(FINAL_TOP_BUILD)/5_route_first.odb FORCE
 $(FINAL_TOP_BUILD)/5_route.odb: $(FINAL_TOP_BUILD)/eco.stamp
 	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func
 	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift
-	rm -f $(FINAL_TOP_BUILD)/5_2_slew.reroute
+	rm -f $(FINAL_TOP_BUILD)/5_2_slew.resize
 	$(FINAL_TOP_ORFS) do-5_2_route
 	$(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew SLEW_ROUND=1
-	if [ -f $(FINAL_TOP_BUILD)/5_2_slew.reroute ]; then \
-	    $(FINAL_TOP_ORFS) do-5_2_route && \
+	if [ -f $(FINAL_TOP_BUILD)/5_2_slew.resize ]; then \
 	    $(FINAL_TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew_check SLEW_ROUND=2; \
 	fi
 	$(FINAL_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -108,11 +108,10 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route_first.odb FORCE
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/eco.stamp
 	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func
 	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift
-	rm -f $(TOP_BUILD)/5_2_slew.reroute
+	rm -f $(TOP_BUILD)/5_2_slew.resize
 	$(TOP_ORFS) do-5_2_route
 	$(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew SLEW_ROUND=1
-	if [ -f $(TOP_BUILD)/5_2_slew.reroute ]; then \
-	    $(TOP_ORFS) do-5_2_route && \
+	if [ -f $(TOP_BUILD)/5_2_slew.resize ]; then \
 	    $(TOP_ORFS) run RUN_SCRIPT=flow/spur_canceller/slew_eco.tcl RUN_LOG_NAME_STEM=5_2_slew_check SLEW_ROUND=2; \
 	fi
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

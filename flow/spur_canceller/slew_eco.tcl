@@ -12,6 +12,76 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ===========================================================================
+# Route of the resized drivers' nets
+# ===========================================================================
+
+# Round 1 lists the drivers that it resizes, and round 2 resizes them in the
+# route that round 1 read and routes only their nets, ahead of its own
+# check. The extraction below rewrites every wire of the block in its own
+# order, and the detailed router stopped on such wires (240,867 violations,
+# then a segmentation fault), so no session routes after it has extracted.
+if {$::env(SLEW_ROUND) > 1} {
+    source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+    global_route -start_incremental
+
+    set resized {}
+    set channel [open $::env(RESULTS_DIR)/5_2_slew.resize]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign $line name master
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend resized $inst
+    }
+    close $channel
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Every other cell stayed in place, so only the nets on the resized
+    # cells lose their wires. The router keeps all other wires and routes
+    # these on their new guides.
+    set changed {}
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed} {
+                lappend changed $net
+            }
+        }
+    }
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
+    utl::info FLW 1136 "[llength $resized] drivers resized, [llength $changed] nets routed again"
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+    set drc_count [detailed_route_num_drvs]
+    if {$drc_count > 0} {
+        utl::error FLW 1138 "$drc_count routing violations left after the slew repair"
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 1139 "unrouted nets left after the slew repair"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+    write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
+
+# ===========================================================================
 # Extracted slew
 # ===========================================================================
 
@@ -51,8 +121,8 @@ proc slew_violations {margin} {
     return $found
 }
 
-# The first round repairs, and the route that follows is read once more
-# in a second round, which only reports.
+# The first round repairs, and the second reads its route once more and
+# only reports.
 set violations [slew_violations $margin]
 utl::info FLW 1130 "round $::env(SLEW_ROUND): [llength $violations] pins above [expr {round((1 - $margin) * 100)}]% of their slew limit"
 foreach violation [slew_violations 0] {
@@ -135,36 +205,12 @@ foreach violation $violations {
         [$original getName] [[$inst getMaster] getName]]
 }
 
-# ===========================================================================
-# Placement and wires of the resized cells
-# ===========================================================================
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# Round 2 takes the list
+if {![llength $resized]} {
+    exit
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set channel [open $::env(RESULTS_DIR)/5_2_slew.resize w]
+foreach inst $resized {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
 }
-check_placement -verbose
-
-# Every signal wire goes and the route starts again from a new global
-# route, as after the ECO passes. On the loaded database an incremental
-# global route and detailed route crashed in the router.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_connect
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-utl::info FLW 1136 "[llength $resized] drivers resized, routed again"
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-set channel [open $::env(RESULTS_DIR)/5_2_slew.reroute w]
-puts $channel [llength $resized]
 close $channel
