@@ -976,3 +976,27 @@ The partition's four chains hold 2,213 scan flops in the base revision, of
 which 28 are spares, split into chains of 554, 553, 553 and 553 flops. The
 top's spare flops join the chains of the partition column in which they
 stand.
+
+15.4 Metal-only change
+----------------------
+
+A late fix is made on the routed database of each level that it touches.
+The session must not extract parasitics before it routes, because the
+extraction rewrites every wire of the block and the detailed router then
+fails on nets that the change never reached (runs/slew_route.rst). The
+session starts an incremental global route, clears ``dont_touch`` on the
+spares that it uses and on their tie net, moves their inputs from the tie
+net to the nets of the fix, destroys the wires of every net whose pins
+changed, ends the incremental global route and runs the detailed router
+with the flow's settings. No cell is added, moved or resized, so the
+layers below M1's signal wires stay as released. The router keeps the
+wires of every other net.
+
+A spare flop that becomes a new register stage is already clocked by the
+tree and shifted in its chain, so only its D pin and its QN load change,
+and the chain's length and order stay. A gated enable uses the spare clock
+gate: its clock pin moves from the tie to the nearest leaf net of the core
+clock tree, and the clock pins of the flops it gates move to its output.
+That adds one gate delay to their clock insertion, which flat timing must
+judge. A changed level is then signed off again with the same limits, and
+the top's flat timing reads it with the other level.
