@@ -989,7 +989,7 @@ spares that it uses and on their tie net, moves their inputs from the tie
 net to the nets of the fix, destroys the wires of every net whose pins
 changed, ends the incremental global route and runs the detailed router
 with the flow's settings. No cell is added, moved or resized, so the
-layers below M1's signal wires stay as released. The router keeps the
+cells' layers and the supply grid stay as released. The router keeps the
 wires of every other net.
 
 A spare flop that becomes a new register stage is already clocked by the
