@@ -309,7 +309,8 @@ same_floorplan_final:
 # partition's run beside its own, by the GDS.
 FINAL_SIGNOFF ?= build/signoff
 
-FINAL_CHAIN_VARIANT := -D variant=final -D build=$(FINAL_CHAIN_BUILD) -D description=designs/spur_chain_final.json
+FINAL_CHAIN_VARIANT := -D variant=final -D build=$(FINAL_CHAIN_BUILD) -D description=designs/spur_chain_final.json \
+	-D source=build/final/src
 FINAL_TOP_VARIANT   := -D variant=final -D build=$(FINAL_TOP_BUILD) -D description=designs/spur_canceller_final.json \
 	-D chain=$(FINAL_CHAIN_BUILD)
 

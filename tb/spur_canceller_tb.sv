@@ -855,6 +855,9 @@ module spur_canceller_tb;
 
   function automatic void reg_reset_edge(longint edge_no);
     axi_transfer t;
+`ifdef LANE_PROBES
+    note_cut_accesses();
+`endif
     foreach (axi_active[i]) begin
       t = axi_active[i];
       if (t.accepted && t.write && t.chain >= 0 && t.chain_access && t.reset_hit_edge < 0
@@ -897,6 +900,285 @@ module spur_canceller_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Lane clock gates and plan SRAM reads
+  // ---------------------------------------------------------------------------
+  // With LANE_PROBES, tb/lane_probes.sv binds a probe into every plan SRAM
+  // model, which reports each edge of the lane clock at the macro's clock
+  // pin with its read enable and address. The macro keeps its pin names in
+  // the mutated RTL too.
+`ifdef LANE_PROBES
+  localparam int START_DELAY     = 2;   // port edge of a sample to the sequencer's period start
+  localparam int SLOT_READ_DELAY = 2;   // period start to slot 0's plan read, cycle 3 of the schedule
+  localparam int IDLE_EDGES      = 31;  // edges from a period start until the sequencer is idle
+  localparam int GATE_SETTLE     = 8;   // core_rst_n rising to the chains out of reset
+  localparam int ACCESS_SETTLE   = 4;   // AXI response of a chain access to its chain idle
+  localparam int SHIFT_EDGES     = 32;
+
+  typedef struct {
+    longint         edge_no;
+    bit [LANES-1:0] lanes_on;
+    bit [1:0]       buffers;
+  } period_start_t;
+
+  typedef struct {
+    int     chain;
+    int     lane;
+    int     address;
+    longint last_edge;
+  } orphan_read_t;
+
+  int             probes_found = 0;
+  longint         lane_edges        [CHAINS][LANES];
+  longint         lane_edges_judged [CHAINS][LANES];
+  bit             plan_read         [CHAINS][LANES];
+  bit [4:0]       plan_read_address [CHAINS][LANES];
+  period_start_t  period_starts     [CHAINS][$];
+  longint         latest_start      [CHAINS][2];
+  bit [LANES-1:0] latest_lanes_on   [CHAINS][2];
+  bit [1:0]       latest_buffers    [CHAINS][2];
+  bit [LANES-1:0] gate_may_open     [CHAINS];
+  int             since_start       [CHAINS];
+  longint         access_until      [CHAINS];
+  axi_transfer    host_reads_served [$];
+  orphan_read_t   orphan_reads      [$];
+  bit             scan_at_edge = 0;
+  longint         gated_cycles = 0;
+  longint         shift_cycles = 0;
+  longint         slot_reads = 0;
+  longint         host_reads = 0;
+
+  initial
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_edges[c][lane] = 0;
+        lane_edges_judged[c][lane] = 0;
+        plan_read[c][lane] = 0;
+        plan_read_address[c][lane] = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        latest_start[c][i] = -1000;
+        latest_lanes_on[c][i] = '0;
+        latest_buffers[c][i] = '0;
+      end
+      gate_may_open[c] = '1;
+      since_start[c] = IDLE_EDGES;
+      access_until[c] = 0;
+    end
+
+  always @(posedge bench_clk)
+    scan_at_edge <= scan_en;
+
+  function automatic void probe_found(int c, int lane);
+    if (c < 0 || c >= CHAINS || lane < 0 || lane >= LANES)
+      bench_error($sformatf("plan SRAM probe placed outside the chains (chain %0d, lane %0d)", c, lane));
+    else
+      probes_found++;
+  endfunction
+
+  function automatic void plan_sram_edge(int c, int lane, bit read, bit [4:0] address);
+    if (c < 0 || c >= CHAINS || lane < 0 || lane >= LANES)
+      return;
+    lane_edges[c][lane]++;
+    plan_read[c][lane] = read;
+    plan_read_address[c][lane] = address;
+  endfunction
+
+  function automatic bit in_core_reset(longint edge_no);
+    return core_assert_at >= 0 && edge_no >= core_assert_at && edge_no < core_release_at + GATE_SETTLE;
+  endfunction
+
+  // Any accepted access to the chain counts, since the bench cannot see
+  // which of them reach an SRAM.
+  function automatic bit access_pending(int c, longint edge_no);
+    foreach (axi_active[i])
+      if (axi_active[i].accepted && !axi_active[i].done && axi_active[i].chain == c)
+        access_until[c] = edge_no + ACCESS_SETTLE;
+    return edge_no <= access_until[c];
+  endfunction
+
+  // The sequencer latches the lane states of a period START_DELAY edges after
+  // its sample reaches the top's port. Every open outcome of the model counts.
+  function automatic void note_period_start(int c, longint edge_no);
+    period_start_t start;
+    chain_branch   branch;
+    start.edge_no = edge_no + START_DELAY;
+    start.lanes_on = '0;
+    start.buffers = '0;
+    for (int i = 0; i < chain_model[c].branches.size(); i++) begin
+      branch = chain_model[c].branches[i];
+      for (int lane = 0; lane < LANES; lane++)
+        if (branch.lane_on[lane])
+          start.lanes_on[lane] = 1;
+      start.buffers[branch.buffer] = 1;
+    end
+    period_starts[c].push_back(start);
+  endfunction
+
+  // Register resets cut off chain accesses that can go on at the chain for
+  // up to 128 edges, until the reset has lasted its minimum length.
+  function automatic void note_cut_accesses();
+    axi_transfer  t;
+    orphan_read_t read;
+    for (int c = 0; c < CHAINS; c++)
+      if (access_until[c] < reg_release_at + ACCESS_SETTLE)
+        access_until[c] = reg_release_at + ACCESS_SETTLE;
+    foreach (axi_active[i]) begin
+      t = axi_active[i];
+      if (t.accepted && !t.write && t.is_entry && t.plan && !t.high_word && t.chain >= 0 && t.spur < SPURS) begin
+        read.chain = t.chain;
+        read.lane = t.spur / SLOTS;
+        read.address = t.select * SLOTS + t.spur % SLOTS;
+        read.last_edge = reg_release_at + ACCESS_SETTLE;
+        orphan_reads.push_back(read);
+      end
+    end
+  endfunction
+
+  // A plan read is used when it serves slot k of a period in which its lane
+  // is on, at the slot's edge and address, or when it is the one chain read
+  // of a host read of that entry. No other read is allowed.
+  function automatic void judge_plan_read(int c, int lane, longint edge_no, bit [4:0] address);
+    longint      slot;
+    axi_transfer t;
+    bit          served;
+    orphan_read_t kept [$];
+
+    for (int i = 0; i < 2; i++) begin
+      slot = edge_no - latest_start[c][i] - SLOT_READ_DELAY;
+      if (slot >= 0 && slot < SLOTS && latest_lanes_on[c][i][lane] && longint'(address[3:0]) == slot
+          && latest_buffers[c][i][address[4]]) begin
+        slot_reads++;
+        return;
+      end
+    end
+
+    foreach (axi_active[i]) begin
+      t = axi_active[i];
+      if (!(t.accepted && !t.done && !t.write && t.is_entry && t.plan && !t.high_word && t.chain == c
+            && t.spur < SPURS && t.spur / SLOTS == lane
+            && t.select * SLOTS + t.spur % SLOTS == int'(address)))
+        continue;
+      served = 0;
+      foreach (host_reads_served[j])
+        if (host_reads_served[j] == t)
+          served = 1;
+      if (served)
+        continue;
+      host_reads_served.push_back(t);
+      host_reads++;
+      return;
+    end
+
+    served = 0;
+    foreach (orphan_reads[i]) begin
+      if (!served && orphan_reads[i].chain == c && orphan_reads[i].lane == lane
+          && orphan_reads[i].last_edge >= edge_no && orphan_reads[i].address == int'(address)) begin
+        served = 1;
+        host_reads++;
+      end else if (orphan_reads[i].last_edge >= edge_no) begin
+        kept.push_back(orphan_reads[i]);
+      end
+    end
+    orphan_reads = kept;
+    if (served)
+      return;
+
+    bench_error($sformatf("chain %0d lane %0d: plan SRAM read of entry %0d at edge %0d is no slot read of a period with the lane on (slot k at cycle 3 + k) and no host read",
+                          c, lane, address, edge_no));
+  endfunction
+
+  // Judges the edge just passed, then moves each gate's enable as the
+  // specification allows. The enable is set while the lane is on in the
+  // latched period or the one before, while an access to the chain is
+  // pending and during a core reset. It moves at a period start, and at
+  // every edge once the sequencer is idle. A lane whose last spur goes off
+  // therefore has no clock edge from the edge after the second period start
+  // that follows, START_DELAY + 1 edges after that period's sample at the
+  // top port, or without samples from IDLE_EDGES + 2 edges after the last
+  // period start.
+  function automatic void gate_step();
+    longint        edge_no;
+    longint        new_edges;
+    bit            reset_now;
+    bit            pending;
+    period_start_t start;
+    axi_transfer   kept [$];
+
+    edge_no = cycle;
+    if (edge_no < 1)
+      return;
+    reset_now = in_core_reset(edge_no);
+
+    for (int c = 0; c < CHAINS; c++) begin
+      pending = access_pending(c, edge_no);
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_edges = lane_edges[c][lane] - lane_edges_judged[c][lane];
+        lane_edges_judged[c][lane] = lane_edges[c][lane];
+
+        if (scan_at_edge) begin
+          shift_cycles++;
+          if (new_edges != 1)
+            bench_error($sformatf("chain %0d lane %0d: %0d lane clock edges at edge %0d with scan_en at 1",
+                                  c, lane, new_edges, edge_no));
+        end else if (!reset_now && !gate_may_open[c][lane]) begin
+          gated_cycles++;
+          if (new_edges != 0)
+            bench_error($sformatf("chain %0d lane %0d: lane clock edge at edge %0d while gated (lane off %s, no access pending)",
+                                  c, lane, edge_no, latest_start[c][0] < 0 ? "since the core reset"
+                                  : $sformatf("at the period start of edge %0d", latest_start[c][0])));
+        end
+
+        if (new_edges != 0 && plan_read[c][lane]) begin
+          if (!scan_at_edge && !reset_now)
+            judge_plan_read(c, lane, edge_no, plan_read_address[c][lane]);
+          plan_read[c][lane] = 0;
+        end
+      end
+
+      // gate enables after this edge
+      while (period_starts[c].size() > 0 && period_starts[c][0].edge_no < edge_no)
+        void'(period_starts[c].pop_front());
+      if (reset_now) begin
+        gate_may_open[c] = '1;
+        for (int i = 0; i < 2; i++) begin
+          latest_start[c][i] = -1000;
+          latest_lanes_on[c][i] = '0;
+        end
+        since_start[c] = IDLE_EDGES;
+        if (period_starts[c].size() > 0 && period_starts[c][0].edge_no == edge_no)
+          void'(period_starts[c].pop_front());
+      end else if (period_starts[c].size() > 0 && period_starts[c][0].edge_no == edge_no) begin
+        start = period_starts[c].pop_front();
+        gate_may_open[c] = start.lanes_on | latest_lanes_on[c][0] | {LANES{pending}};
+        latest_start[c][1] = latest_start[c][0];
+        latest_lanes_on[c][1] = latest_lanes_on[c][0];
+        latest_buffers[c][1] = latest_buffers[c][0];
+        latest_start[c][0] = start.edge_no;
+        latest_lanes_on[c][0] = start.lanes_on;
+        latest_buffers[c][0] = start.buffers;
+        since_start[c] = 0;
+      end else if (since_start[c] >= IDLE_EDGES) begin
+        gate_may_open[c] = latest_lanes_on[c][0] | {LANES{pending}};
+      end else begin
+        since_start[c]++;
+      end
+    end
+
+    foreach (host_reads_served[i])
+      if (!host_reads_served[i].done)
+        kept.push_back(host_reads_served[i]);
+    host_reads_served = kept;
+  endfunction
+
+  function automatic bit lanes_gated();
+    for (int c = 0; c < CHAINS; c++)
+      if (gate_may_open[c] != '0)
+        return 0;
+    return 1;
+  endfunction
+`endif
+
+  // ---------------------------------------------------------------------------
   // Engine, once per cycle between the edges
   // ---------------------------------------------------------------------------
   function automatic void engine_step();
@@ -912,6 +1194,9 @@ module spur_canceller_tb;
     gain_entry_t   gain_kept [$];
     extra_sample_t extra_kept [$];
 
+`ifdef LANE_PROBES
+    gate_step();
+`endif
     next_edge = cycle + 1;
     window = core_window(next_edge);
 
@@ -1018,6 +1303,9 @@ module spur_canceller_tb;
         end
       end else begin
         periods_seen[c]++;
+`ifdef LANE_PROBES
+        note_period_start(c, next_edge);
+`endif
       end
       if (source[c] == SOURCE_VECTOR && chain_model[c].branches[0].expect_i.size() > 0) begin
         if (chain_model[c].branches[0].expect_i[$] != vector_expect_i[c][$]
@@ -2925,6 +3213,9 @@ module spur_canceller_tb;
     axi_transfer after;
     bit [63:0]   entry;
     bit [31:0]   value;
+`ifdef LANE_PROBES
+    longint      shift_before;
+`endif
 
     checks_planned = 7;
     test_mode = 1;
@@ -3078,6 +3369,33 @@ module spur_canceller_tb;
     wait_outputs_drained();
     check_outputs(seen_mark, "after both resets");
     end_check();
+
+`ifdef LANE_PROBES
+    // Shift with every lane gated: each lane clock must follow every scan_clk
+    // edge. Then capture again, with traffic.
+    checks_planned++;
+    begin_check("test_clock_shift_gates");
+    for (int k = 0; k < 100 && !lanes_gated(); k++)
+      wait_cycles(1);
+    expect_true(lanes_gated(), "a lane is still open before the shift");
+    shift_before = shift_cycles;
+    scan_en = 1;
+    wait_cycles(SHIFT_EDGES);
+    scan_en = 0;
+    wait_cycles(2);
+    expect_true(shift_cycles - shift_before == SHIFT_EDGES * CHAINS * LANES,
+                $sformatf("%0d lane cycles judged in a shift of %0d edges", shift_cycles - shift_before, SHIFT_EDGES));
+    mark_outputs(seen_mark);
+    start = now() + 20;
+    for (int c = 0; c < CHAINS; c++)
+      start_stream(c, start + c, 0);
+    wait_periods(0, 20);
+    for (int c = 0; c < CHAINS; c++)
+      stop_stream(c);
+    wait_outputs_drained();
+    check_outputs(seen_mark, "after the shift");
+    end_check();
+`endif
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3115,6 +3433,14 @@ module spur_canceller_tb;
                reset_overtaken[0], RESET_TOLERANCE, reset_overtaken[1]);
     $display("irq compared %0d times while expected high, %0d times while expected low", irq_checks[1],
              irq_checks[0]);
+`ifdef LANE_PROBES
+    $display("lane gates: %0d gated lane cycles judged, %0d lane cycles judged in shift; plan SRAM: %0d slot reads and %0d host reads judged",
+             gated_cycles, shift_cycles, slot_reads, host_reads);
+    expect_true(probes_found == CHAINS * LANES,
+                $sformatf("%0d plan SRAM probes found, %0d expected", probes_found, CHAINS * LANES));
+    expect_true(gated_cycles > 0, "no gated lane cycle was judged");
+    expect_true(slot_reads + host_reads > 0, "no plan SRAM read was judged");
+`endif
     // no latency figure from scan_clk edges
     if (traffic_seen && !scan_clocked)
       print_figures();
