@@ -181,10 +181,11 @@ check_top_floorplan:
 # holds 15 spares and its tie, a top group 5 and its tie.
 SPARE_GROUP_CHAIN := 16
 SPARE_GROUP_TOP   := 6
+SPARE_CHAIN_ODB   ?= $(CHAIN_BUILD)/6_final.odb
 
 .PHONY: spare_reach_chain spare_reach_top
 spare_reach_chain:
-	CHECK_ODB=$(CHAIN_BUILD)/6_final.odb CHECK_CONFIG=$(CHAIN_CONFIG) SPARE_GROUP_SIZE=$(SPARE_GROUP_CHAIN) \
+	CHECK_ODB=$(SPARE_CHAIN_ODB) CHECK_CONFIG=$(CHAIN_CONFIG) SPARE_GROUP_SIZE=$(SPARE_GROUP_CHAIN) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/spare_reach.tcl
 
 spare_reach_top:

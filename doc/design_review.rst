@@ -9,7 +9,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review added cases R16 to
-R19, a review of the final revision's specification added R20 to R26, and a review of the top's clock distribution added R27 to R33. Each finding below has its failing case, its severity, the fix that
+R19, a review of the final revision's specification added R20 to R26, and a review of the top's clock distribution added R27 to R33, and a
+review of release 1.0 added R34 and R35. Each finding below has its failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -127,4 +128,12 @@ R33    R9's 30 ps had no definition and no budget, and     minor     The 30 ps i
                                                                      flop means and 20 ps for their average
                                                                      (specification, section 3.4). OCV is counted on
                                                                      every path by sign-off.
+R34    The requirements gate the clock of a lane whose     minor     A probe at the plan SRAM checks, in a second bench  test=lane_gating and
+       spurs are all disabled, yet no check failed with              of the partition, that a gated lane gets no clock   test_clock with LANE_PROBES;
+       the gate's test enable inverted or with plan SRAM             edge, that every lane clock follows scan enable,    mutants (runs/bench.rst)
+       reads in cycles whose data nothing takes                      and that every plan read serves a slot or a host
+       (partition mutants 12 and 91).                                read. The design's own bench may not reach inside.
+R35    Neither level carries spare cells, so a fix found   minor     Groups of spares stand within 20 um of every cell   spare_reach_chain,
+       after the base layers are released needs new base             of both levels, with flops on the tree and in the   spare_reach_top (runs/)
+       layers for all nine blocks.                                   scan chains (specification, section 15).
 =====  ==================================================  ========  ==================================================  ==============================

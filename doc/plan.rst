@@ -947,9 +947,11 @@ groups                          14           16           12
 spares                          210          80           60
 tie cells                       14           16           12
 spare area                      29.60 um2    11.43 um2    8.57 um2
-share of the placed cells       1.08%        2.61% of the top's placed cells
-worst distance to a group       17.58 um     17.24 um (both strips)
+worst distance to a group       17.58 um     17.24 um     17.24 um
 ==============================  ===========  ===========  ===========
+
+The spares are 1.08% of the partition's placed cells and 2.61% of the
+top's placed cells, before the clock trees and repair add cells.
 
 The spares add 0.5 points to the partition's placed utilization (50.5%
 against 50.0% in release 1.0). The outline, pins, SRAM places and grid are

@@ -45,6 +45,7 @@ step four_state make four_state
 # Partition flow through placement, with its own checks
 step place_chain make place_chain
 step floorplan_check make check_floorplan
+step spare_reach make spare_reach_chain SPARE_CHAIN_ODB=build/spur_chain/3_place.odb
 step scan_shift make scan_shift LEVEL=spur_chain NETLIST=build/spur_chain/3_place.odb
 signoff_step early_chain signoff/spur_chain.toml --early build/spur_chain/3_place.odb
 

@@ -63,7 +63,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 # The partitions bring their own grid up to M5 straps, so the top only drops
 # V5 cuts where its M6 straps cross them. A VSS strap runs along the row's
 # south edge and a VDD strap along its north edge, and the halo keeps the
-# strips' M5 straps from reaching into a partition to meet them.
-define_pdn_grid -name chains -voltage_domains CORE -macro -cells $chain_names -halo {0 0.54 0 0.54}
+# strips' M5 straps from reaching into a partition to meet them. At 0.54 um
+# on the south side the straps stopped short of the strip's last VSS rail,
+# which then drew from the channels alone and dropped 11.3 mV (1.61%) at
+# the east end. A north halo of 0.27 um would leave 42 M5 to M6 crossings
+# on the north VDD strap without a via, so the north side keeps 0.54 um.
+define_pdn_grid -name chains -voltage_domains CORE -macro -cells $chain_names -halo {0 0.27 0 0.54}
 add_pdn_connect -grid chains -layers {M5 M6}
 
