@@ -79,3 +79,46 @@ in the working tree at the time (the bench reached inside the design),
 which this record does not cover; runs/bench.rst, section 6, gives the
 bench as it landed. The top was not run through ``signoff`` here. The
 release run (runs/release.rst) judges both revisions with the spares.
+
+4. Sign-off of both revisions before the release
+================================================
+
+Run spares_dev ran ``make signoff`` in the working build on commit
+5af9791 (the spares, the new slew stage and the lane checks), 79 minutes
+at 8 threads a flow. It reused the partitions built above, and built both
+tops anew. 26 of 27 steps passed: both partitions and the final top gave
+SIGNOFF PASS, and every own check passed. The base top failed one item:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 498 s
+            fail drop/VSS: 1.612 % (at most 1.5), 11.3 mV at wire3917 (387.666, 11.61)
+
+The worst cells all sat on the south strip's last VSS rail (y = 11.61 um,
+the rail just below the partition row), and the drop along it grew
+towards the core's east edge. The top's M5 straps stopped at the rail
+below it (11.07 um), because the partitions' halo in the grid was 0.54 um
+on that side, so the rail drew its current from the channels alone. Under
+``u_chain7`` it has no channel to the east. Release 1.0 read 7.0 mV on the
+same rail, against 3.6 mV or less on the other rows. The spared
+placement put ECO long-wire buffers (``wire*``) along its east end.
+
+The grid's halo on the south side is now 0.27 um, and the VSS straps run
+to 11.633 um over that rail. The same change on the north side left 42 M5
+to M6 crossings on the north VDD strap without a via (PDN-0110), so the
+north keeps 0.54 um. Its first VSS rail (164.97 um) read 7.0 mV in this
+run, 1.0% of the supply, and draws from the channels in the same way. The
+changed grid was built through the floorplan only before the release run,
+which judges it.
+
+===========================  ==============  ==============  ==============  ==============
+Figure (run spares_dev)      spur_chain      spur_canceller  spur_chain      spur_canceller
+                             base            base            final           final
+===========================  ==============  ==============  ==============  ==============
+verdict                      PASS            FAIL (IR)       PASS            PASS
+setup, func, SS              +69.5 ps        +27.1 ps        +55.8 ps        +24.2 ps
+hold, worst corner           +3.5 ps         +13.3 ps        +6.6 ps         +12.3 ps
+flat timing, setup SS        -               +23.7 ps        -               +19.3 ps
+flat timing, hold FF         -               +8.8 ps         -               +5.6 ps
+flop mean spread, SS         -               7.3 ps          -               8.6 ps
+===========================  ==============  ==============  ==============  ==============
