@@ -931,14 +931,13 @@ centre.
 The partition's 14 groups stand in 14 rows, 10.8 um apart, alternately on
 the west and east quarter lines of the core. The SRAMs at the west edge
 hold no cells, so no group is moved for them. This gives about 1% of the
-partition's cells, and every cell lies within 17.6 um of a group at
-placement. The top's cells lie only in the two strips, because the
+partition's cells. The top's cells lie only in the two strips, because the
 channels between partitions hold no standard cells (section 10), so the
 channels carry no spares. A strip is long and narrow, so the spread and
 not the share sets the count: 16 groups along the north strip and 12 along
-the south strip leave every cell within 17.3 um of a group, with about
-1.5% of the top's routed cells as spares. The figures below come from the
-placement of the base revision (run spares_place in runs/).
+the south strip, each on the strip's centre line, give about 1.5% of the
+top's cells. The figures below come from the routed base revision of the
+release 1.1 run (runs/release_1_1.rst).
 
 ==============================  ===========  ===========  ===========
 Item                            Partition    Top, north   Top, south
@@ -947,15 +946,15 @@ groups                          14           16           12
 spares                          210          80           60
 tie cells                       14           16           12
 spare area                      29.60 um2    11.43 um2    8.57 um2
-worst distance to a group       17.58 um     17.24 um     17.24 um
+worst distance to a group       18.02 um     17.26 um     16.66 um
 ==============================  ===========  ===========  ===========
 
-The spares are 1.08% of the partition's placed cells and 2.61% of the
-top's placed cells, before the clock trees and repair add cells.
-
-The spares add 0.5 points to the partition's placed utilization (50.5%
-against 50.0% in release 1.0). The outline, pins, SRAM places and grid are
-unchanged.
+The spares are 1.00% of the partition's 21,054 routed cells and 1.55% of
+the top's 9,046. In the final revision they are 0.94% of the partition's
+22,371 cells, with every cell within 17.78 um of a group. The spares add
+0.5 to 0.6 points to the partition's placed utilization: 50.5% in the base
+and 53.4% in the final revision, against 50.0% and 52.8% in release 1.0.
+The outline, pins, SRAM places and grid are unchanged.
 
 15.3 Connections
 ----------------
@@ -974,10 +973,11 @@ The spare clock gate's test enable is on ``scan_en``, and its clock pin is
 tied low. A metal-only change that uses it moves its clock pin to the
 nearest leaf of the core clock tree.
 
-The partition's four chains hold 2,213 scan flops in the base revision, of
-which 28 are spares, split into chains of 554, 553, 553 and 553 flops. The
-top's spare flops join the chains of the partition column in which they
-stand.
+The partition's four chains hold 2,213 scan flops in the base revision
+(chains of 554, 553, 553 and 553) and 2,446 in the final revision (612,
+612, 611 and 611), 28 of them spares in each. The top's 28 spare flops
+join the top chains of the partition column in which they stand, ahead of
+that partition's chain.
 
 15.4 Metal-only change
 ----------------------

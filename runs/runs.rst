@@ -35,14 +35,18 @@ top_drop_trial base    sign-off        +33.0         0           +0.8        0  
 top_drop_trial final   sign-off        +26.9         0           +13.3       0         0      1,061 (top cells alone)
 top_split base         sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
 top_split final        sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
-release chain base     sign-off        +55.9         0           +5.5        0         0      2,801
-release top base       sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
-release chain final    sign-off        +55.3         0           +3.8        0         0      2,960
-release top final      sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
+rel 1.0 chain base     sign-off        +55.9         0           +5.5        0         0      2,801
+rel 1.0 top base       sign-off        +25.6         0           +12.3       0         0      1,052 (top cells alone)
+rel 1.0 chain final    sign-off        +55.3         0           +3.8        0         0      2,960
+rel 1.0 top final      sign-off        +19.5         0           +15.0       0         0      1,056 (top cells alone)
 spares_place chain     sign-off        +69.5         0           +5.7        0         0      2,806
 spares_place top       routing         -             -           -           0         0      -
 slew_route probes      routing         -             -           -           0         0      -
 spares_dev top base    sign-off (IR)   +27.1         0           +13.2       0         0      1,068 (top cells alone)
 spares_dev chain fin.  sign-off        +55.8         0           +6.6        0         0      2,996
 spares_dev top final   sign-off        +24.2         0           +12.3       0         0      1,073 (top cells alone)
+rel 1.1 chain base     sign-off        +69.5         0           +5.7        0         0      2,806
+rel 1.1 top base       sign-off        +27.0         0           +13.7       0         0      1,068 (top cells alone)
+rel 1.1 chain final    sign-off        +55.8         0           +6.6        0         0      2,996
+rel 1.1 top final      sign-off        +23.3         0           +11.9       0         0      1,073 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

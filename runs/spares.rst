@@ -109,7 +109,8 @@ to M6 crossings on the north VDD strap without a via (PDN-0110), so the
 north keeps 0.54 um. Its first VSS rail (164.97 um) read 7.0 mV in this
 run, 1.0% of the supply, and draws from the channels in the same way. The
 changed grid was built through the floorplan only before the release run,
-which judges it.
+which judged it: the rail read 3.12 mV in the base and 3.17 mV in the
+final revision, and IR passed at 1.30% and 1.37% (runs/release_1_1.rst).
 
 ===========================  ==============  ==============  ==============  ==============
 Figure (run spares_dev)      spur_chain      spur_canceller  spur_chain      spur_canceller

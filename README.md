@@ -16,75 +16,104 @@ which adds frequency tracking.
 The routed base top, 392.4 x 193.5 um: the eight partitions' cells and
 register files (dark, at each partition's west edge) between the south
 strip of sample registers and the north strip of the register block, with
-the core clock trunk and its drops down the channels in red (release
-run of commit 49d354f; M2 and M4 to M7 hidden).
+the core clock trunk and its drops down the channels in red (release 1.1
+run of commit 33c4e0d; M2 and M4 to M7 hidden).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 49d354f. One `make signoff` from a clean clone of
+Release 1.1 is commit 33c4e0d. One `make signoff` from a clean clone of
 that commit, with build/ empty and every flow at 8 threads, built both
 revisions to GDS, ECOs included, and gave SIGNOFF PASS at both levels of
-both revisions with every own check passing, in 134 minutes; `make
-handoff` then built both hand-off sets in 140 seconds (run
-release_49d354f, runs/release.rst). The figures below come from that run.
-CI (`.ci/run`) passed on the same commit in a fresh clone with an empty
-HOME. The run left nothing out. Later commits change only records and
-documents.
+both revisions with every own check passing, in 115 minutes; `make
+handoff` then built both hand-off sets in 131 seconds (run
+release_33c4e0d, runs/release_1_1.rst). The figures below come from that
+run. CI (`.ci/run`) passed on the same commit in a fresh clone with an
+empty HOME. Later commits change only records and documents.
+
+Release 1.1 adds, against release 1.0:
+
+- spare cells in both levels of both revisions, placed after global
+  placement, so that a late fix can be made in the metal layers
+  (specification, section 15; runs/spares.rst). Spare flops are clocked
+  by the tree and stitched into the scan chains;
+- a check that every cell lies within 20 um of a spare group
+  (`make spare_reach_chain`, `make spare_reach_top`), in `make signoff`
+  and, on the placed partition, in CI;
+- a slew stage after the top's last route that routes only the nets of
+  the drivers it resizes, in place of a full reroute (runs/slew_route.rst);
+- a second bench of the partition that checks the lane clock gates and
+  the plan SRAM reads through a probe, and catches mutants 12 and 91
+  (runs/bench.rst, section 6);
+- M5 straps over the south strip's last VSS rail, whose drop read 1.61%
+  in a run before the release (runs/spares.rst, section 4).
 
 | Level or check | Base | Final |
 |---|---|---|
 | `spur_chain` (`signoff`) | SIGNOFF PASS | SIGNOFF PASS |
 | `spur_canceller` (`signoff`, `levels` on the partition's run) | SIGNOFF PASS | SIGNOFF PASS |
-| flat timing: setup SS, hold FF, slew, R9 | pass: +21.7 ps, +5.7 ps, 0 pins over, -16.5 to +20.3 ps | pass: +16.4 ps, +5.3 ps, 0 pins over, -21.9 to +17.2 ps |
+| flat timing: setup SS, hold FF, slew, R9 | pass: +23.8 ps, +8.8 ps, 0 pins over, -14.7 to +15.5 ps | pass: +18.4 ps, +5.7 ps, 0 pins over, -20.8 to +17.3 ps |
 | scan shift: 4 partition chains, 32 top chains flat | pass | pass |
-| partition clock spread (flop means, budget 17 ps) | pass: 14.9 ps SS, 13.1 ps FF | pass: 10.3 ps SS, 9.5 ps FF |
+| partition clock spread (flop means, budget 17 ps) | pass: 6.8 ps SS, 7.2 ps FF | pass: 9.3 ps SS, 8.6 ps FF |
+| spare reach, partition and top (20 um) | pass: 18.02 um, 17.26 um | pass: 17.78 um, 17.18 um |
 | four-state simulation | pass | pass |
 | floorplan checks, partition and top | pass | pass |
-| SLVT share, partition and top (at most 35%) | 14.29%, 8.27% | 13.35%, 7.80% |
+| SLVT share, partition and top (at most 35%) | 14.46%, 7.75% | 13.23%, 7.99% |
 | final floorplan against the base | - | pass |
 
 The figures against the targets, from the same run:
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.0 GHz | +55.9 ps | +55.3 ps |
-| core clock, setup at SS, top | 1.0 GHz | +25.6 ps | +19.5 ps |
+| core clock, setup at SS, partition | 1.0 GHz | +69.5 ps | +55.8 ps |
+| core clock, setup at SS, top | 1.0 GHz | +27.0 ps | +23.3 ps |
 | register clock | 500 MHz | inside the top's setup figure | same |
-| hold at FF, partition | >= 0 | +5.5 ps | +3.8 ps |
-| hold at FF, top, func and shift | >= 0 | +12.3 ps | +15.0 ps |
-| clock balance across levels (R9) | within 30 ps | -16.5 to +20.3 ps | -21.9 to +17.2 ps |
-| partition clock pins, spread | 10 ps (plan, section 3.4) | 9.6 ps SS, 9.9 ps FF | 7.2 ps SS, 7.7 ps FF |
-| clock-pin slew | 60 ps at TT | 34.7 ps | 33.6 ps |
+| hold at FF, partition | >= 0 | +5.7 ps | +6.6 ps |
+| hold at FF, top, func and shift | >= 0 | +13.7 ps | +11.9 ps |
+| clock balance across levels (R9) | within 30 ps | -14.7 to +15.5 ps | -20.8 to +17.3 ps |
+| partition clock pins, spread | 10 ps (plan, section 3.4) | 3.7 ps SS, 5.1 ps FF | 6.8 ps SS, 7.5 ps FF |
+| clock-pin slew | 60 ps at TT | 35.5 ps | 32.2 ps |
 | slew, capacitance | Liberty, partition inputs 280 ps | pass | pass |
 | latency, port to port | at most 7 cycles | 4 cycles | 4 cycles |
 | throughput per chain | 61.44 Msps | 61.44 Msps | 61.44 Msps |
-| static IR drop | 1.5% per level | 0.38% partition, 1.30% top | 0.67% partition, 1.36% top |
-| power at TT | - | 14.4 mW partition, 118.2 mW top | 15.1 mW partition, 123.8 mW top |
-| partition outline | 50% at RTL freeze | 728 x 562 rows, 5,986.4 um2 die, 50.0% placed | same outline, 52.8% placed |
-| partition cells | 25,000 planned | 19,615 synthesized | 20,756 synthesized |
+| static IR drop | 1.5% per level | 0.41% partition, 1.30% top | 0.72% partition, 1.37% top |
+| power at TT | - | 14.4 mW partition, 118.9 mW top | 15.2 mW partition, 124.7 mW top |
+| partition outline | 50% at RTL freeze | 728 x 562 rows, 5,986.4 um2 die, 50.5% placed | same outline, 53.4% placed |
+| partition cells | 25,000 planned | 19,615 synthesized, 21,054 routed | 20,756 synthesized, 22,371 routed |
+| spare cells, partition | about 1% | 210 (1.00%) and 14 ties in 14 groups, 29.6 um2 | same groups (0.94%) |
+| spare cells, top | about 1%, every cell within 20 um | 140 (1.55% of 9,046) and 28 ties in 28 groups, 20.0 um2 | same groups (1.53% of 9,134) |
 | top die | about 2:1, channels at most 12 um | 392.4 x 193.5 um, 2.03, channels 9.936 um | same |
 | DRC | no marker beyond a stock block's | 0 and 0 | 0 and 0 |
-| mutants (all, control) | signoff bars | 90.0%, 85.0% partition; 96.7%, 95.0% top | same |
+| mutants (all, control) | signoff bars | 93.3%, 95.0% partition (own bench alone 90.0%, 85.0%); 96.7%, 95.0% top | same |
 | coverage, lines and branches | 90% | 100% | 100% |
 
-The SRAMs' power (1.2 and 2.0 mW) is the specification's estimate, and
-their timing rests on the kit's typical-only model with a 10% derate, so
-every figure that touches them is an estimate. The top's IR run assumes
-the chip grid of the integration notes, section 4. The loop stability of
+Every cell and area figure above counts the spares and their ties. The
+SRAMs' power (1.2 and 2.0 mW) is the specification's estimate, and their
+timing rests on the kit's typical-only model with a 10% derate, so every
+figure that touches them is an estimate. The top's IR run assumes the
+chip grid of the integration notes, section 4. The loop stability of
 frequency tracking awaits the modem systems team; the final revision's
 documents state only the settings that were simulated.
 
-Open items and known weaknesses: six mutants of the partition's run
-survive in each revision and change only outcomes that the interface
-specification leaves free (response cycles within the access bound, slot
-order, power), so they stay listed (runs/bench.rst). The partitions' flop
-means spread up to 14.9 ps at SS against the 10 ps of the pins; the plan
-derives a 17 ps budget from the range of the pin slews, which nothing in
-the trunk bounds (runs/clock_spread.rst). The partition's own tree (233 ps
-at SS) was not shortened. The slew stage after the top's last route
-repairs by driver size and routes once more, and its second reading only
-reports. The final partition's mutant survivors were found by the tool's
-own run and not each applied by hand in this release.
+Open items and known weaknesses: the top spreads its spares by strip, so
+they are 1.5% of its cells rather than about 1%. runs/signoff.csv still
+holds release 1.0's figures, which every figure of this release matches
+within 2%; it was not recorded again. The north strip's first VSS rail
+has no M5 strap and draws from the channels (7.0 mV in the base and
+5.6 mV in the final, 1.0% and 0.8%); the south strip's, now strapped,
+reads 3.1 mV. The slew stage's incremental route was tried on forced changes
+only, since no pin of either release top needed repair. Three mutants of
+the partition's run survive in each revision with the second bench, and
+six by the design's own bench alone, which binds at a release; each keeps
+a reason of interface-free outcomes (runs/bench.rst). The partition's own
+tree (233 ps at SS) was not shortened, and the 17 ps budget for the flop
+means is derived rather than met at 10 ps. A metal-only change has been
+described (specification, section 15.4) but not yet made.
+
+## Release 1.0
+
+Release 1.0 is commit 49d354f: both levels of both revisions gave SIGNOFF
+PASS from one `make signoff` of a clean clone in 134 minutes, with every
+own check passing (runs/release.rst). It carried no spare cells.
 
 ## Tools
 
@@ -97,7 +126,7 @@ OpenROAD-flow-scripts.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: model checks, `signoff` on lock, design, bench, mutants and coverage, the partition through placement, the floorplan check, scan shift on the placed partition and the early sign-off of both levels |
+| `make ci` | the landing checks: model checks, `signoff` on lock, design, bench, mutants and coverage, the partition through placement, the floorplan and spare reach checks, scan shift on the placed partition and the early sign-off of both levels |
 | `make signoff` | both revisions: every level to GDS (ECOs included), the full `signoff` run of each level and every own check of each revision, three make jobs side by side, each flow at 8 threads; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass |
 | `make signoff_base`, `make signoff_final` | the same for one revision; the final's partition and top start from the base's floorplans |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
@@ -107,6 +136,7 @@ OpenROAD-flow-scripts.
 | `make flat_timing` | flat timing of the top with the eight partitions, SS and FF, both modes: setup, hold, slew at every pin and clock balance across the levels |
 | `make scan_shift`, `make scan_shift_top` | scan shift simulation through every chain of the partition, and of the top flat |
 | `make check_floorplan`, `make check_top_floorplan` | placed partition and routed top against the floorplan and scan targets |
+| `make spare_reach_chain`, `make spare_reach_top` | spare groups of the routed partition and top: every group complete and every cell within 20 um of a group (SPARE_CHAIN_ODB=... for another partition database) |
 | `make same_floorplan_final` | the final's register files, taps, rows, tracks and grid against the base floorplan |
 | `make four_state` | four-state simulation: no control output unknown after reset |
 | `make vt_share DB=...` | SLVT share of a database or netlist |
@@ -117,9 +147,10 @@ to build/, which may be a link to a cache folder.
 
 ## Documents
 
-- doc/plan.rst: the specification, with floorplan and clocking (section 3.4) and the final revision (section 14)
+- doc/plan.rst: the specification, with floorplan and clocking (section 3.4), the final revision (section 14) and the spare cells (section 15)
 - doc/interface.rst: ports, registers and every outcome seen at them
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: what the chip sees of the block, the hand-off set and the chip grid assumed for its IR run
 - runs/: the table of runs (runs/runs.rst) and a record of each run that decided something
+- runs/release_1_1.rst and runs/release.rst: the release runs of 1.1 and 1.0
 - signoff/pending: an open sign-off item with its figure and cause, when there is one (none at this release)
