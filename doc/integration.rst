@@ -132,6 +132,12 @@ placement, taps and grid are the same; its logic and routing differ. The
 base revision's ID register value is unchanged in the final, so software
 tells the revisions apart by a TRACK_SHIFT read after the core reset.
 
+Both revisions carry groups of spare cells in the partition and in the
+top's strips (specification, section 15). Their inputs are held low by
+tie cells and their outputs are open, so the netlists of the hand-off set
+hold cells with unconnected outputs. The spare flops are in the scan
+chains and on the clock trees, so the chains' lengths count them.
+
 8. Hand-off set
 ===============
 
