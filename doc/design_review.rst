@@ -11,7 +11,7 @@ floorplan, budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review added cases R16 to
 R19, a review of the final revision's specification added R20 to R26, and a review of the top's clock distribution added R27 to R33, and a
 review of release 1.0 added R34 and R35, and the metal-only change of
-release 1.2 added R36 to R41. Each finding below has its failing case, its severity, the fix that
+release 1.2 added R36 to R42. Each finding below has its failing case, its severity, the fix that
 the specification now carries, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level
 testbench.
@@ -156,4 +156,9 @@ R40    A used spare flop leaves its scan chain if its      minor     Only D and 
 R41    A group that gives cells keeps its tie net and      minor     The change moves only the used spares' pins off     spare check on the changed
        other spares, whose inputs must stay tied.                    the tie; the tie net keeps dont_touch and every     layouts; lvs
                                                                      unused spare's inputs.
+R42    The held-wire route sees other nets only as fixed   major     Each clean scratch route is copied into the         signoff routing and drc on the
+       special wiring, against which the detailed router             edited database and checked whole by the router's   changed layouts; the change's
+       does not apply the 20 nm corner-to-corner rule of             own checker; each marker between a routed net and   log (runs/metal_eco.rst)
+       M2 and M3: the first route left 37 such faults.               another owner becomes an obstruction of the next
+                                                                     scratch route (specification, section 15.5).
 =====  ==================================================  ========  ==================================================  ==============================

@@ -1161,23 +1161,33 @@ at both levels, with the base layers, pins and outline.
 
 The detailed router does not hold its routes to the corner-to-corner
 spacing of M2 and M3 (20 nm) against held special wiring as it does
-against routed nets. A trial of the base partition's change passed LVS
-and ``[frozen]`` but left 37 such faults between changed and held nets
+against routed nets. A first route of the base partition's change passed
+LVS and ``[frozen]`` but left 37 such faults between changed and held nets
 (11 on M2, 26 on M3), which sign-off's routing and DRC checks report.
 Held wiring drawn 3 nm wider, and a double-spacing rule on the changed
-nets, were tried and did not converge (the second crashed the router),
-so the fault stands open in this release (runs/metal_eco.rst).
+nets, did not converge (the second crashed the router). hold_route.py
+therefore checks each clean scratch route: it copies the new wires into
+the edited database and runs the router's own checker (``drt::check_drc``)
+on the whole layout. Each marker between a routed net and another owner
+becomes a routing obstruction of the scratch session, on its layer and
+over its box, which keeps the changed net's wire end out of the gap
+between the two corners, and the changed nets are routed again, up to
+six routes in all. The obstructions stand only in the scratch session.
+The attempt with the fewest markers is kept, and what it leaves is listed
+in the change's log and judged by sign-off. A marker of one net against
+itself gets no obstruction, since it would stand on that net's own wire.
 
 The number of nets whose pins change bounds the nets that sign-off may
 find rerouted: a new net for each gate output, and each existing net that
 gains a load (a tap or a spare flop's output) or loses a pin (a tie net,
-the old net of a moved D pin). The plan counts 82 in the base partition (43 new, 39 existing), 85 in the
-final partition (44 new, 41 existing) and 15 at the top of each revision
-(7 new, 8 existing). Where the scratch route cannot clear a fault against
-a held net, hold_route.py routes that net again with the changed ones and
-names it: in the final partition one net (``net1286``, beside group 01) is
-routed again, so its bound is 86. The sign-off goals hold the changed
-layouts to 82, 86 and 15.
+the old net of a moved D pin). The plan counts 82 in the base partition
+(43 new, 39 existing), 85 in the final partition (44 new, 41 existing) and
+15 at the top of each revision (7 new, 8 existing). Where the scratch
+route cannot clear a fault against a held net, hold_route.py routes that
+net again with the changed ones and names it, at most 2 held nets a level;
+in the final partition ``net1286`` beside group 01 is one. Each bound is
+the count plus those 2: the sign-off goals hold the changed layouts to 84
+(base partition), 87 (final partition) and 17 (top).
 
 Yosys numbers the registers that have no name of their own in the order in
 which it writes them, so the change's RTL moves the numbers of three

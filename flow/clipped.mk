@@ -77,18 +77,8 @@ CLIPPED_CHAIN_FINAL_SYNTH := build/spur_chain_final_clipped_synth
 CLIPPED_TOP_SYNTH         := build/spur_canceller_clipped_synth
 CLIPPED_TOP_FINAL_SYNTH   := build/spur_canceller_final_clipped_synth
 
-# configuration, folder, cell list, description
-clipped_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(1) \
-	WORK_HOME=$(2) \
-	RESULTS_DIR=$(2) \
-	LOG_DIR=$(2)/logs \
-	REPORTS_DIR=$(2)/reports \
-	OBJECTS_DIR=$(2)/objects \
-	NUM_CORES=$(CLIPPED_CORES) \
-	DONT_USE_CELLS='$(3)' \
-	VERILOG_FILES='$(call final_files,$(4))'
+# configuration, folder, cell list, description (the change's flow call)
+clipped_orfs = $(call metal_eco_orfs,,,$(2),$(1),$(CLIPPED_CORES),$(3),VERILOG_FILES='$(call final_files,$(4))')
 
 # The top keeps each partition as a black box, as the released top does.
 # The partition's Liberty is left out, so that the netlist does not depend
@@ -162,9 +152,11 @@ $(CLIPPED_TOP_FINAL_SYNTH)/1_synth.v: $(CLIPPED_TOP_FINAL_SYNTH)/synth.stamp
 # own, by the GDS.
 clipped_chain_views = $(1)/6_final.gds $(1)/spur_chain.lef $(foreach corner,$(CHAIN_CORNERS),$(1)/spur_chain_$(corner).lib)
 
+# The final partition's bound: its 85 nets whose pins change and 2 held nets
+# (specification, section 15.5).
 CLIPPED_CHAIN_FINAL_VARIANT := -D variant=final -D build=$(CLIPPED_CHAIN_FINAL_BUILD) \
 	-D synth=$(CLIPPED_CHAIN_FINAL_SYNTH)/1_synth.v -D description=designs/spur_chain_final_clipped.json \
-	-D source=$(CLIPPED_FINAL_SRC) -D start=$(FINAL_CHAIN_BUILD)/6_final.odb -D nets_rerouted_max=86
+	-D source=$(CLIPPED_FINAL_SRC) -D start=$(FINAL_CHAIN_BUILD)/6_final.odb -D nets_rerouted_max=87
 CLIPPED_TOP_FINAL_VARIANT   := -D variant=final -D build=$(CLIPPED_TOP_FINAL_BUILD) \
 	-D synth=$(CLIPPED_TOP_FINAL_SYNTH)/1_synth.v -D description=designs/spur_canceller_final_clipped.json \
 	-D chain=$(CLIPPED_CHAIN_FINAL_BUILD) -D start=$(FINAL_TOP_BUILD)/6_final.odb

@@ -171,143 +171,90 @@ clipped_spare_reach = SPARE_CHANGED=1 CHECK_ODB=$(1) CHECK_CONFIG=$(2) SPARE_GRO
 	openroad -no_init -no_splash -threads 1 -exit scripts/spare_reach.tcl
 
 # ===========================================================================
-# Release 1.2, base
+# Release 1.2, both revisions
 # ===========================================================================
 
-CLIPPED_BASE_STEPS := clipped_base.spur_chain clipped_base.spur_canceller clipped_base.check_floorplan \
-	clipped_base.check_top_floorplan clipped_base.four_state clipped_base.scan_shift clipped_base.scan_shift_top \
-	clipped_base.flat_timing clipped_base.clock_spread clipped_base.vt_share_chain clipped_base.vt_share_top \
-	clipped_base.spare_reach_chain clipped_base.spare_reach_top
+CLIPPED_CHECKS := spur_chain spur_canceller check_floorplan check_top_floorplan four_state scan_shift \
+	scan_shift_top flat_timing clock_spread vt_share_chain vt_share_top spare_reach_chain spare_reach_top
+CLIPPED_BASE_STEPS  := $(addprefix clipped_base.,$(CLIPPED_CHECKS))
+CLIPPED_FINAL_STEPS := $(addprefix clipped_final.,$(CLIPPED_CHECKS) same_floorplan)
+CLIPPED_CHAIN_BASE_VARIANT :=
+CLIPPED_TOP_BASE_VARIANT   :=
 
-.PHONY: $(addprefix step.,$(CLIPPED_BASE_STEPS))
+# The steps of one revision's changed layouts. Arguments are names of
+# variables, so that the rules read as if written out: revision (base or
+# final), the build folders' suffix, then the changed partition and top
+# builds, their synthesis, their signoff variants, the released partition
+# build and the design descriptions.
+.PHONY: $(addprefix step.,$(CLIPPED_BASE_STEPS) $(CLIPPED_FINAL_STEPS))
 
-step.clipped_base.spur_chain: $(call clipped_chain_views,$(CLIPPED_CHAIN_BUILD)) $(CLIPPED_CHAIN_SYNTH)/1_synth.v \
-	chain_macro_libs
-	$(call run_step,clipped_base.spur_chain,signoff run $(SIGNOFF_RECORD) signoff/spur_chain_clipped.toml -j $(NUM_CORES) \
-	    --out build/signoff/spur_chain_clipped)
+define clipped_steps
+step.clipped_$(1).spur_chain: $$(call clipped_chain_views,$$($(3))) $$($(5))/1_synth.v chain_macro_libs
+	$$(call run_step,clipped_$(1).spur_chain,signoff run $$(SIGNOFF_RECORD) signoff/spur_chain_clipped.toml \
+	    $$($(7)) -j $$(NUM_CORES) --out build/signoff/spur_chain_$(2))
 
-step.clipped_base.spur_canceller: $(CLIPPED_TOP_BUILD)/6_final.gds $(CLIPPED_TOP_SYNTH)/1_synth.v step.clipped_base.spur_chain
-	$(call run_step,clipped_base.spur_canceller,signoff run $(SIGNOFF_RECORD) signoff/spur_canceller_clipped.toml -j $(TOP_SIGNOFF_JOBS) \
-	    --out build/signoff/spur_canceller_clipped)
+# The top's levels check reads the partition's run, so it waits for it.
+step.clipped_$(1).spur_canceller: $$($(4))/6_final.gds $$($(6))/1_synth.v step.clipped_$(1).spur_chain
+	$$(call run_step,clipped_$(1).spur_canceller,signoff run $$(SIGNOFF_RECORD) signoff/spur_canceller_clipped.toml \
+	    $$($(8)) -j $$(TOP_SIGNOFF_JOBS) --out build/signoff/spur_canceller_$(2))
 
 # check_floorplan holds the placed database to the utilization target,
 # which a routed one misses by its hold and repair buffers (56.6% in the
 # final's 6_final.odb), so it reads the released 3_place.odb. The change
 # moves no cell.
-step.clipped_base.check_floorplan: $(CHAIN_BUILD)/3_place.odb
-	$(call run_step,clipped_base.check_floorplan,CHECK_ODB=$(CHAIN_BUILD)/3_place.odb CHECK_CONFIG=$(CHAIN_CONFIG) \
+step.clipped_$(1).check_floorplan: $$($(9))/3_place.odb
+	$$(call run_step,clipped_$(1).check_floorplan,CHECK_ODB=$$($(9))/3_place.odb CHECK_CONFIG=$$(CHAIN_CONFIG) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl)
 
-step.clipped_base.check_top_floorplan: $(CLIPPED_TOP_BUILD)/6_final.gds
-	$(call run_step,clipped_base.check_top_floorplan,CHECK_ODB=$(CLIPPED_TOP_BUILD)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
-	    openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl)
+step.clipped_$(1).check_top_floorplan: $$($(4))/6_final.gds
+	$$(call run_step,clipped_$(1).check_top_floorplan,CHECK_ODB=$$($(4))/6_final.odb \
+	    CHECK_CONFIG=$$(TOP_CONFIG) openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl)
 
-step.clipped_base.four_state: $(CLIPPED_BASE_DESIGNS)
-	$(call run_step,clipped_base.four_state,DESIGN=designs/spur_canceller_clipped.json \
-	    FOUR_STATE_DIR=build/checks/four_state_clipped scripts/four_state_check.sh)
+step.clipped_$(1).four_state: $$($(10))
+	$$(call run_step,clipped_$(1).four_state,DESIGN=designs/spur_canceller_$(2).json \
+	    FOUR_STATE_DIR=build/checks/four_state_$(2) scripts/four_state_check.sh)
 
-step.clipped_base.scan_shift: $(CLIPPED_CHAIN_BUILD)/6_final.gds
-	$(call run_step,clipped_base.scan_shift,LEVEL=spur_chain NETLIST=$(CLIPPED_CHAIN_BUILD)/6_final.v \
-	    SCAN_SHIFT_DIR=build/scan_shift/spur_chain_clipped scripts/scan_shift_check.sh)
+step.clipped_$(1).scan_shift: $$($(3))/6_final.gds
+	$$(call run_step,clipped_$(1).scan_shift,LEVEL=spur_chain NETLIST=$$($(3))/6_final.v \
+	    SCAN_SHIFT_DIR=build/scan_shift/spur_chain_$(2) scripts/scan_shift_check.sh)
 
-step.clipped_base.scan_shift_top: $(CLIPPED_TOP_BUILD)/6_final.gds
-	$(call run_step,clipped_base.scan_shift_top,LEVEL=spur_canceller NETLIST=$(CLIPPED_TOP_BUILD)/6_final.v \
-	    CHAIN_NETLIST=$(CLIPPED_CHAIN_BUILD)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/spur_canceller_clipped \
+step.clipped_$(1).scan_shift_top: $$($(4))/6_final.gds
+	$$(call run_step,clipped_$(1).scan_shift_top,LEVEL=spur_canceller NETLIST=$$($(4))/6_final.v \
+	    CHAIN_NETLIST=$$($(3))/6_final.v SCAN_SHIFT_DIR=build/scan_shift/spur_canceller_$(2) \
 	    scripts/scan_shift_check.sh)
 
-step.clipped_base.flat_timing: $(CLIPPED_TOP_BUILD)/6_final.gds $(CLIPPED_CHAIN_VIEWS)
-	$(call run_step,clipped_base.flat_timing,TOP_NETLIST=$(CLIPPED_TOP_BUILD)/6_final.v \
-	    TOP_SPEF=$(CLIPPED_TOP_BUILD)/6_final.spef CHAIN_NETLIST=$(CLIPPED_CHAIN_BUILD)/6_final.v \
-	    CHAIN_SPEF_SLOW=$(CLIPPED_CHAIN_BUILD)/spur_chain_slow.spef CHAIN_SPEF_FAST=$(CLIPPED_CHAIN_BUILD)/spur_chain_fast.spef \
-	    FLAT_OUT=build/flat_timing_clipped scripts/flat_timing.sh)
+step.clipped_$(1).flat_timing: $$($(4))/6_final.gds $$($(11))
+	$$(call run_step,clipped_$(1).flat_timing,TOP_NETLIST=$$($(4))/6_final.v \
+	    TOP_SPEF=$$($(4))/6_final.spef CHAIN_NETLIST=$$($(3))/6_final.v \
+	    CHAIN_SPEF_SLOW=$$($(3))/spur_chain_slow.spef \
+	    CHAIN_SPEF_FAST=$$($(3))/spur_chain_fast.spef \
+	    FLAT_OUT=build/flat_timing_$(2) scripts/flat_timing.sh)
 
-step.clipped_base.clock_spread: $(CLIPPED_TOP_BUILD)/6_final.gds $(CLIPPED_CHAIN_VIEWS)
-	$(call run_step,clipped_base.clock_spread,$(call clipped_clock_spread,$(CLIPPED_TOP_BUILD),$(CLIPPED_CHAIN_BUILD),build/clock_spread_clipped))
+step.clipped_$(1).clock_spread: $$($(4))/6_final.gds $$($(11))
+	$$(call run_step,clipped_$(1).clock_spread,$$(call clipped_clock_spread,$$($(4)),$$($(3)),build/clock_spread_$(2)))
 
-step.clipped_base.vt_share_chain: $(CLIPPED_CHAIN_BUILD)/6_final.gds
-	$(call run_step,clipped_base.vt_share_chain,VT_INPUT=$(CLIPPED_CHAIN_BUILD)/6_final.odb \
+step.clipped_$(1).vt_share_chain: $$($(3))/6_final.gds
+	$$(call run_step,clipped_$(1).vt_share_chain,VT_INPUT=$$($(3))/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
 
-step.clipped_base.vt_share_top: $(CLIPPED_TOP_BUILD)/6_final.gds
-	$(call run_step,clipped_base.vt_share_top,VT_INPUT=$(CLIPPED_TOP_BUILD)/6_final.odb \
+step.clipped_$(1).vt_share_top: $$($(4))/6_final.gds
+	$$(call run_step,clipped_$(1).vt_share_top,VT_INPUT=$$($(4))/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
 
-step.clipped_base.spare_reach_chain: $(CLIPPED_CHAIN_BUILD)/6_final.gds
-	$(call run_step,clipped_base.spare_reach_chain,$(call clipped_spare_reach,$(CLIPPED_CHAIN_BUILD)/6_final.odb,$(CHAIN_CONFIG),$(SPARE_GROUP_CHAIN)))
+step.clipped_$(1).spare_reach_chain: $$($(3))/6_final.gds
+	$$(call run_step,clipped_$(1).spare_reach_chain,$$(call clipped_spare_reach,$$($(3))/6_final.odb,$$(CHAIN_CONFIG),$$(SPARE_GROUP_CHAIN)))
 
-step.clipped_base.spare_reach_top: $(CLIPPED_TOP_BUILD)/6_final.gds
-	$(call run_step,clipped_base.spare_reach_top,$(call clipped_spare_reach,$(CLIPPED_TOP_BUILD)/6_final.odb,$(TOP_CONFIG),$(SPARE_GROUP_TOP)))
+step.clipped_$(1).spare_reach_top: $$($(4))/6_final.gds
+	$$(call run_step,clipped_$(1).spare_reach_top,$$(call clipped_spare_reach,$$($(4))/6_final.odb,$$(TOP_CONFIG),$$(SPARE_GROUP_TOP)))
+endef
 
-# ===========================================================================
-# Release 1.2, final
-# ===========================================================================
+$(eval $(call clipped_steps,base,clipped,CLIPPED_CHAIN_BUILD,CLIPPED_TOP_BUILD,CLIPPED_CHAIN_SYNTH,CLIPPED_TOP_SYNTH,CLIPPED_CHAIN_BASE_VARIANT,CLIPPED_TOP_BASE_VARIANT,CHAIN_BUILD,CLIPPED_BASE_DESIGNS,CLIPPED_CHAIN_VIEWS))
+$(eval $(call clipped_steps,final,final_clipped,CLIPPED_CHAIN_FINAL_BUILD,CLIPPED_TOP_FINAL_BUILD,CLIPPED_CHAIN_FINAL_SYNTH,CLIPPED_TOP_FINAL_SYNTH,CLIPPED_CHAIN_FINAL_VARIANT,CLIPPED_TOP_FINAL_VARIANT,FINAL_CHAIN_BUILD,CLIPPED_FINAL_DESIGNS,CLIPPED_CHAIN_FINAL_VIEWS))
 
-CLIPPED_FINAL_STEPS := clipped_final.spur_chain clipped_final.spur_canceller clipped_final.check_floorplan \
-	clipped_final.check_top_floorplan clipped_final.same_floorplan clipped_final.four_state clipped_final.scan_shift \
-	clipped_final.scan_shift_top clipped_final.flat_timing clipped_final.clock_spread clipped_final.vt_share_chain \
-	clipped_final.vt_share_top clipped_final.spare_reach_chain clipped_final.spare_reach_top
-
-.PHONY: $(addprefix step.,$(CLIPPED_FINAL_STEPS))
-
-step.clipped_final.spur_chain: $(call clipped_chain_views,$(CLIPPED_CHAIN_FINAL_BUILD)) \
-	$(CLIPPED_CHAIN_FINAL_SYNTH)/1_synth.v chain_macro_libs
-	$(call run_step,clipped_final.spur_chain,signoff run $(SIGNOFF_RECORD) signoff/spur_chain_clipped.toml $(CLIPPED_CHAIN_FINAL_VARIANT) \
-	    -j $(NUM_CORES) --out build/signoff/spur_chain_final_clipped)
-
-step.clipped_final.spur_canceller: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds $(CLIPPED_TOP_FINAL_SYNTH)/1_synth.v \
-	step.clipped_final.spur_chain
-	$(call run_step,clipped_final.spur_canceller,signoff run $(SIGNOFF_RECORD) signoff/spur_canceller_clipped.toml $(CLIPPED_TOP_FINAL_VARIANT) \
-	    -j $(TOP_SIGNOFF_JOBS) --out build/signoff/spur_canceller_final_clipped)
-
-# released placement, as for the base
-step.clipped_final.check_floorplan: $(FINAL_CHAIN_BUILD)/3_place.odb
-	$(call run_step,clipped_final.check_floorplan,CHECK_ODB=$(FINAL_CHAIN_BUILD)/3_place.odb CHECK_CONFIG=$(CHAIN_CONFIG) \
-	    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl)
-
-step.clipped_final.check_top_floorplan: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.check_top_floorplan,CHECK_ODB=$(CLIPPED_TOP_FINAL_BUILD)/6_final.odb \
-	    CHECK_CONFIG=$(TOP_CONFIG) openroad -no_init -no_splash -threads 1 -exit scripts/check_top_floorplan.tcl)
-
+# the final's layouts share the base's floorplan
 step.clipped_final.same_floorplan: $(CLIPPED_CHAIN_BUILD)/6_final.gds $(CLIPPED_CHAIN_FINAL_BUILD)/6_final.gds \
 	$(CLIPPED_TOP_BUILD)/6_final.gds $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds
 	$(call run_step,clipped_final.same_floorplan,$(same_floorplan_clipped))
-
-step.clipped_final.four_state: $(CLIPPED_FINAL_DESIGNS)
-	$(call run_step,clipped_final.four_state,DESIGN=designs/spur_canceller_final_clipped.json \
-	    FOUR_STATE_DIR=build/checks/four_state_final_clipped scripts/four_state_check.sh)
-
-step.clipped_final.scan_shift: $(CLIPPED_CHAIN_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.scan_shift,LEVEL=spur_chain NETLIST=$(CLIPPED_CHAIN_FINAL_BUILD)/6_final.v \
-	    SCAN_SHIFT_DIR=build/scan_shift/spur_chain_final_clipped scripts/scan_shift_check.sh)
-
-step.clipped_final.scan_shift_top: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.scan_shift_top,LEVEL=spur_canceller NETLIST=$(CLIPPED_TOP_FINAL_BUILD)/6_final.v \
-	    CHAIN_NETLIST=$(CLIPPED_CHAIN_FINAL_BUILD)/6_final.v SCAN_SHIFT_DIR=build/scan_shift/spur_canceller_final_clipped \
-	    scripts/scan_shift_check.sh)
-
-step.clipped_final.flat_timing: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds $(CLIPPED_CHAIN_FINAL_VIEWS)
-	$(call run_step,clipped_final.flat_timing,TOP_NETLIST=$(CLIPPED_TOP_FINAL_BUILD)/6_final.v \
-	    TOP_SPEF=$(CLIPPED_TOP_FINAL_BUILD)/6_final.spef CHAIN_NETLIST=$(CLIPPED_CHAIN_FINAL_BUILD)/6_final.v \
-	    CHAIN_SPEF_SLOW=$(CLIPPED_CHAIN_FINAL_BUILD)/spur_chain_slow.spef \
-	    CHAIN_SPEF_FAST=$(CLIPPED_CHAIN_FINAL_BUILD)/spur_chain_fast.spef \
-	    FLAT_OUT=build/flat_timing_final_clipped scripts/flat_timing.sh)
-
-step.clipped_final.clock_spread: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds $(CLIPPED_CHAIN_FINAL_VIEWS)
-	$(call run_step,clipped_final.clock_spread,$(call clipped_clock_spread,$(CLIPPED_TOP_FINAL_BUILD),$(CLIPPED_CHAIN_FINAL_BUILD),build/clock_spread_final_clipped))
-
-step.clipped_final.vt_share_chain: $(CLIPPED_CHAIN_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.vt_share_chain,VT_INPUT=$(CLIPPED_CHAIN_FINAL_BUILD)/6_final.odb \
-	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
-
-step.clipped_final.vt_share_top: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.vt_share_top,VT_INPUT=$(CLIPPED_TOP_FINAL_BUILD)/6_final.odb \
-	    openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl)
-
-step.clipped_final.spare_reach_chain: $(CLIPPED_CHAIN_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.spare_reach_chain,$(call clipped_spare_reach,$(CLIPPED_CHAIN_FINAL_BUILD)/6_final.odb,$(CHAIN_CONFIG),$(SPARE_GROUP_CHAIN)))
-
-step.clipped_final.spare_reach_top: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds
-	$(call run_step,clipped_final.spare_reach_top,$(call clipped_spare_reach,$(CLIPPED_TOP_FINAL_BUILD)/6_final.odb,$(TOP_CONFIG),$(SPARE_GROUP_TOP)))
 
 # ===========================================================================
 # Floorplan of the changed layouts

@@ -19,7 +19,9 @@ synth             = "build/spur_chain_clipped_synth/1_synth.v"
 description       = "designs/spur_chain_clipped.json"
 source            = "build/clipped/base/src"
 start             = "build/spur_chain/6_final.odb"
-nets_rerouted_max = "82"
+# the plan's 82 nets whose pins change, and the 2 held nets that the
+# held-wire route may route again (specification, section 15.5)
+nets_rerouted_max = "84"
 
 # The netlist for equivalence is the patched RTL's own synthesis (make
 # synth_clipped), not the released one.
