@@ -1173,9 +1173,13 @@ becomes a routing obstruction of the scratch session, on its layer and
 over its box, which keeps the changed net's wire end out of the gap
 between the two corners, and the changed nets are routed again, up to
 six routes in all. The obstructions stand only in the scratch session.
-The attempt with the fewest markers is kept, and what it leaves is listed
-in the change's log and judged by sign-off. A marker of one net against
-itself gets no obstruction, since it would stand on that net's own wire.
+An obstruction at a pin can leave the router no way in: where a scratch
+route leaves a fault, the obstructions within 1 um of it are given up for
+good, or, with none so near, a held net in the fault is routed again
+(below). Where the router stops on a net, the best route so far is kept. The route with the
+fewest markers is kept, and what it leaves is listed in the change's log
+and judged by sign-off. A marker of one net against itself gets no
+obstruction, since it would stand on that net's own wire.
 
 The number of nets whose pins change bounds the nets that sign-off may
 find rerouted: a new net for each gate output, and each existing net that

@@ -62,10 +62,59 @@ the patches (RECT) that the path iterator leaves out added from the wire
 decoder, LVS and ``[frozen]`` passed and 37 faults were left, all
 corner-to-corner spacing on M2 (11) and M3 (26) between a changed net and a
 held one. The router does not hold its routes to that rule against held
-special wiring. Neither remedy tried converged: the wider held wires met
-one another and pins, and the double-spacing rule crashed the router in
-its write-back (``odb::dbWireEncoder::newPath`` with a layer rule). The
-fault stands open.
+special wiring. Neither of the first two remedies converged: the wider
+held wires met one another and pins, and the double-spacing rule crashed
+the router in its write-back (``odb::dbWireEncoder::newPath`` with a layer
+rule).
+
+The faults sit where two wire ends on neighbouring tracks miss each other
+by a few nanometres, so that they have no parallel run and their corners
+are 18 nm apart on the diagonal, against 20 nm. The router's own checker,
+``drt::check_drc`` on the whole spliced layout (58 s at 8 threads on the
+final partition), finds exactly the markers that sign-off's routing check
+reports: 46 corner-spacing markers on changed nets in the final
+partition, the same 46 as sign-off, and three more of one net against
+itself. Commit d7090df therefore checks each clean scratch route that
+way and routes again with an obstruction over each marker's box, in the
+gap between the two corners, which keeps the changed net's wire end away
+from the held corner (specification, section 15.5). Trials on copies of
+the release builds, with earlier forms of the script, and the run of
+commit d7090df (section 5):
+
+=============================================  ===========================================================
+Trial                                          Result
+=============================================  ===========================================================
+final top, 15 nets (trial and run of d7090df)  4 markers; 1 after the first obstructions (a new one, at
+                                               ``eco_clipped_id_read``); 0 after the second; no net
+                                               routed again
+final partition, trial                         46 corner markers (and 3 of one net against itself); with
+                                               49 obstructions the scratch route cleared all but one
+                                               fault, a short between ``_00804_`` and the held
+                                               ``_00822_`` beside an obstruction at a pin
+final partition, run of d7090df                46 markers, then a fault routed the held ``_00822_``
+                                               again, a second fault gave up one obstruction, and the
+                                               sixth route left 5 markers (87 nets)
+base partition, run of d7090df                 37 markers; with 37 obstructions 7 faults were left,
+                                               a short against the held ``net1506`` and obstructions
+                                               touching the pin-access wires of ``spare_g02_low``,
+                                               ``net1823`` and ``_00130_``; routed again, ``net1506``
+                                               stopped the router (DRT-0255, no path to
+                                               ``_27732_/A2``), and the change stopped
+base partition, trial                          the same, with the five obstructions near the faults
+                                               given up as well: the router stopped again on
+                                               ``net1506``, and the first route (37 markers) was kept
+base partition, trial of the next commit       the five obstructions near the faults given up and
+                                               ``net1506`` left held: the third route was clean, with
+                                               14 markers after the splice (from 37); the trial
+                                               continued beyond this record
+=============================================  ===========================================================
+
+Where an obstruction stands at a pin, the router cannot reach the pin
+without touching it, and a held net routed again among obstructions can
+stop the router. The script of the commit after d7090df therefore gives
+up the obstructions within 1 um of a fault and routes a held net again
+only where no obstruction is that near, and keeps the best route so far
+if the router stops.
 
 3. Function
 ===========
@@ -101,8 +150,9 @@ spares read, at SS and FF on its parasitics: ``clip_sample`` D +170.0 / +90.4 ps
 4. Release figures
 ==================
 
-The figures below come from the release run of commit c5cecd9 (base
-revision; runs/release_1_2.rst). The tool's lines of the partition's
+The figures below come from the run of commit c5cecd9 (base revision);
+the release run of commit 60aba7f gave the same figures at both levels
+(runs/release_1_2.rst). The tool's lines of the partition's
 change:
 
 ::

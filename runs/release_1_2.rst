@@ -2,149 +2,176 @@
 Release 1.2 sign-off
 =====================
 
-1. Run
-======
+1. Release run
+==============
 
 Release 1.2 adds STATUS.CLIPPED and the register-map version 0x02 to both
 revisions as metal-only changes of their 1.1 layouts (specification,
-section 15.5). The release run cloned commit c5cecd9 into a fresh folder
-with build/ empty and ran ``make signoff SIGNOFF_RECORD=--record`` (every
-flow at 8 threads, three steps side by side), which built both revisions'
-1.1 layouts, the changes and the resynthesis, signed off every changed
-level, ran every own check and recorded the changed levels' figures in
-runs/signoff.csv. It took 6,817 s (114 min) and exited 2. ``make
-handoff`` then built the base revision's changed hand-off set
-(build/handoff/clipped_base, 28 files) and was stopped while it rebuilt the
-final revision's failed change.
+section 15.5). The release run cloned commit 60aba7f (whose flow is that
+of commit 885e5ba) into a fresh folder with build/ empty and ran ``make
+signoff SIGNOFF_RECORD=--record`` (every flow at 8 threads, three steps
+side by side), which built both revisions' 1.1 layouts, the changes and
+the resynthesis, signed off every changed level of both revisions, ran
+every own check and recorded the changed levels' figures in
+runs/signoff.csv. It took 10,139 s (169 min) and exited 2. ``make
+handoff`` then built both revisions' changed hand-off sets
+(build/handoff/clipped_base and clipped_final, 26 files each) in 246 s and
+exited 0.
 
-2. Summary of the release run
-=============================
-
-The closing table of the run is below.
+The closing table of the run:
 
 ::
 
-    Sign-off summary, commit c5cecd90cf6e3ea8515499ff000fd2a9967cf5de, 114 min
+    Sign-off summary, commit 60aba7f1b0b342aecfc41b7fa815f320fe193677, 169 min
 
     revision      step                 result     time  detail
-    clipped_base  spur_chain           FAIL     18 min  SIGNOFF FAIL (spur_chain_clipped-base, exit 1)
-    clipped_base  spur_canceller       FAIL     25 min  SIGNOFF FAIL (spur_canceller_clipped-base, exit 1)
+    clipped_base  spur_chain           FAIL     17 min  SIGNOFF OPEN (spur_chain_clipped-base, exit 0)
+    clipped_base  spur_canceller       FAIL     38 min  SIGNOFF OPEN (spur_canceller_clipped-base, exit 0)
     clipped_base  check_floorplan      PASS      0 min  check_floorplan: 0 failed
     clipped_base  check_top_floorplan  PASS      0 min  check_top_floorplan: 0 failed
     clipped_base  four_state           PASS      0 min  PASS four_state
     clipped_base  scan_shift           PASS      0 min  PASS scan_shift
-    clipped_base  scan_shift_top       PASS      4 min  PASS scan_shift
-    clipped_base  flat_timing          PASS      6 min  FLAT TIMING PASS
-    clipped_base  clock_spread         PASS      7 min  CLOCK SPREAD PASS: flop means 7.2 ps apart, limit 17.0 ps
+    clipped_base  scan_shift_top       PASS      3 min  PASS scan_shift
+    clipped_base  flat_timing          PASS      7 min  FLAT TIMING PASS
+    clipped_base  clock_spread         PASS      9 min  CLOCK SPREAD PASS: flop means 7.2 ps apart, limit 17.0 ps
     clipped_base  vt_share_chain       PASS      0 min  PASS vt_share: 14.46% SLVT (3045 of 21054 cells), at most 35%
     clipped_base  vt_share_top         PASS      0 min  PASS vt_share: 7.75% SLVT (701 of 9046 cells), at most 35%
     clipped_base  spare_reach_chain    PASS      0 min  spare_reach: 0 failed
     clipped_base  spare_reach_top      PASS      0 min  spare_reach: 0 failed
-    clipped_final spur_chain           FAIL          -  not run: a build it needs failed
-    clipped_final spur_canceller       FAIL          -  not run: a build it needs failed
+    clipped_final spur_chain           FAIL     24 min  SIGNOFF OPEN (spur_chain_clipped-final, exit 0)
+    clipped_final spur_canceller       FAIL     48 min  SIGNOFF OPEN (spur_canceller_clipped-final, exit 0)
     clipped_final check_floorplan      PASS      0 min  check_floorplan: 0 failed
+    clipped_final check_top_floorplan  PASS      0 min  check_top_floorplan: 0 failed
+    clipped_final same_floorplan       PASS      0 min  same_floorplan_clipped: 0 of 4 layouts failed
     clipped_final four_state           PASS      0 min  PASS four_state
-    (the other eleven final steps: not run, a build they need failed)
+    clipped_final scan_shift           PASS      0 min  PASS scan_shift
+    clipped_final scan_shift_top       PASS      7 min  PASS scan_shift
+    clipped_final flat_timing          PASS     15 min  FLAT TIMING PASS
+    clipped_final clock_spread         PASS     14 min  CLOCK SPREAD PASS: flop means 8.7 ps apart, limit 17.0 ps
+    clipped_final vt_share_chain       PASS      0 min  PASS vt_share: 13.23% SLVT (2960 of 22371 cells), at most 35%
+    clipped_final vt_share_top         PASS      0 min  PASS vt_share: 7.99% SLVT (730 of 9134 cells), at most 35%
+    clipped_final spare_reach_chain    PASS      0 min  spare_reach: 0 failed
+    clipped_final spare_reach_top      PASS      0 min  spare_reach: 0 failed
+
+    signoff: 27 steps, 4 failed
+
+No changed level is signed off. Each ends SIGNOFF OPEN, since its misses
+stand in signoff/pending, and the summary counts OPEN as a failure. The
+misses are all the change's corner-to-corner spacing on M2 and M3 between
+a changed net and a net that the route held (runs/metal_eco.rst,
+section 2):
+
+::
+
+    base partition   OPEN routing  rules/Corner_Spacing/M2: 11, M3: 26
+                     OPEN drc      rule/M2.S.6: 7, rule/M3.S.6: 14
+    base top         OPEN drc      rule/M2.S.6: 26, rule/M3.S.6: 39 (in the placed partitions)
+                     OPEN levels   the partition's run is OPEN
+    final partition  OPEN routing  rules/Corner_Spacing/M2: 9, M3: 37
+                     OPEN drc      rule/M2.S.6: 3, rule/M3.S.6: 24
+    final top        OPEN routing  rules/Corner_Spacing/M2: 1, M3: 3 (the top's own change)
+                     OPEN drc      rule/M2.S.6: 14, rule/M3.S.6: 33
+                     OPEN levels   the partition's run is OPEN
+
+Every other check passed at every level: 26 at each partition, 27 at the
+base top and 26 at the final top. The final partition's scratch route
+needed a second attempt, which routed the held net1286 again (86 nets).
+
+==============================================  ===================  ===================  ===================  ===================
+Figure (release run)                            Base partition       Base top             Final partition      Final top
+==============================================  ===================  ===================  ===================  ===================
+setup, func SS                                  +68.9 ps             +27.2 ps             +55.8 ps             +23.3 ps
+hold, FF                                        +5.7 ps              +13.7 ps             +6.6 ps              +11.9 ps
+static IR drop                                  0.41%                1.31%                0.72%                1.37%
+cells added, removed, moved, resized            0, 0, 0, 0           0, 0, 0, 0           0, 0, 0, 0           0, 0, 0, 0
+nets rerouted (goal then)                       82 (82)              15 (15)              86 (86)              15 (15)
+spares used, left                               45, 165              7, 133               46, 164              7, 133
+mutants, all and control                        93.3%, 95.0%         96.7%, 95.0%         93.3%, 95.0%         96.7%, 95.0%
+equiv, rtl, bench, gatesim, coverage            pass                 pass                 pass                 pass
+lvs, frozen, goals                              pass                 pass                 pass                 pass
+==============================================  ===================  ===================  ===================  ===================
+
+======================================  =======================================  =======================================
+Own check (release run)                 Base                                     Final
+======================================  =======================================  =======================================
+flat timing: setup SS, hold FF          +23.8 ps, +8.8 ps, 0 slew pins, pass     +18.4 ps, +5.6 ps, 0 slew pins, pass
+clock spread, flop means (17 ps)        6.8 ps SS, 7.2 ps FF                     9.4 ps SS, 8.7 ps FF
+SLVT share, partition and top           14.46%, 7.75%                            13.23%, 7.99%
+scan shift, four-state, floorplans      pass                                     pass, and the final against the base
+spare check                             0 failed; every partition cell within   0 failed
+                                        18.02 um of a group centre
+======================================  =======================================  =======================================
+
+The spare check also reports the reach that the spares left still give:
+every function of the mix within 75.24 um of every partition cell and
+37.57 um of every top cell in the base (64.90 um and 37.50 um in the
+final), and a spare scan flop within 18.02 um and 17.26 um.
+
+Every figure equals that of the earlier runs of commits c5cecd9 (base)
+and 885e5ba (final), so the flow repeats exactly at a fixed thread count,
+and ``--record`` left runs/signoff.csv unchanged. The release 1.1 and 1.0
+rows of that file are unchanged too.
+
+2. Run of commit d7090df
+========================
+
+Commit d7090df adds the corner-fault route (runs/metal_eco.rst, section
+2). A clean clone of it ran ``make signoff SIGNOFF_RECORD=--record`` with
+build/ empty in 11,859 s (198 min), side by side with the release run for
+its first hour, and exited 2. Its closing table, shortened:
+
+::
+
+    Sign-off summary, commit d7090dfc8eaef992f75ede75d1a90b375a358ac4, 198 min
+
+    clipped_base  spur_chain, spur_canceller and every step that reads a changed base layout:
+                  not run, a build it needs failed (check_floorplan and four_state PASS)
+    clipped_final spur_chain           FAIL     22 min  SIGNOFF FAIL (spur_chain_clipped-final, exit 1)
+    clipped_final spur_canceller       FAIL     29 min  SIGNOFF FAIL (spur_canceller_clipped-final, exit 1)
+    clipped_final check_floorplan, check_top_floorplan, four_state, scan_shift, scan_shift_top,
+                  flat_timing, clock_spread, vt_share_chain, vt_share_top, spare_reach_chain,
+                  spare_reach_top: PASS
+    clipped_final same_floorplan       FAIL          -  not run: a build it needs failed (it reads the base too)
 
     signoff: 27 steps, 14 failed
 
-The base partition failed two checks and passed 26, the base top failed
-two and passed 27:
+The base partition's change stopped in its third scratch route: the held
+``net1506``, routed again after a fault, had no path among the
+obstructions (``[ERROR DRT-0255] Maze Route cannot find path of net
+net1506``), and the script stopped with it.
+
+The final revision's route went as follows in the partition (six routes,
+87 nets routed, of which sign-off finds 86 with new wires) and at the top
+(three routes, 15 nets):
 
 ::
 
-    FAIL  routing      5 of 7 items passed, 430 s
-            fail rules/Corner_Spacing/M2: 11 ...
-            fail rules/Corner_Spacing/M3: 26 ...
-    FAIL  drc          3 of 5 items passed, 982 s
-            fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
-            fail rule/M3.S.6: 14 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    partition  attempt 1: 1 fault against net1286, routed again
+               attempt 2: 46 markers; attempt 3: 1 fault, _00822_ routed again
+               attempt 4: 1 fault, 1 obstruction given up; attempt 5: 9 markers; attempt 6: 5 markers, kept
+    top        attempt 1: 4 markers; attempt 2: 1; attempt 3: 0, kept
 
-    FAIL  drc          3 of 5 items passed, 1503 s
-            fail rule/M2.S.6: 26 of ... ; fail rule/M3.S.6: 39 of ...  (in the placed partitions)
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail spur_chain: build/signoff/spur_chain_clipped/report.json says FAIL
-
-Every fault is the change's corner-to-corner spacing on M2 and M3 between
-a changed net and a net that the route held (runs/metal_eco.rst, section
-2). The top's own routing passed; its DRC markers lie in the eight copies
-of the partition, and its levels check follows the partition's verdict.
-The items stand in signoff/pending from the commit after the run, so a
-run of the same layouts now ends SIGNOFF OPEN at both base levels.
-
-The final revision's change stopped in its scratch route, with one short
-against a held net left after 64 iterations (``hold_route: 1 routing
-violations left``), so every final step that reads a changed layout did
-not run.
-
-Base revision figures (release run):
-
-======================================  ===================  ===================
-Figure                                  Partition            Top
-======================================  ===================  ===================
-setup, func SS                          +68.9 ps             +27.2 ps
-hold, FF (SS)                           +5.7 ps (+3.6 ps)    +13.7 ps
-flat timing: setup SS, hold FF          +23.8 ps, +8.8 ps, 0 slew pins, pass
-clock spread, flop means                6.8 ps SS, 7.2 ps FF (limit 17 ps)
-static IR drop                          0.41%                1.31%
-power at TT                             14.5 mW              119.0 mW
-cells added, removed, moved, resized    0, 0, 0, 0           0, 0, 0, 0
-nets rerouted (goal)                    82 (82)              15 (15)
-spares used, left                       45, 165              7, 133
-mutants, all and control                93.3%, 95.0%         96.7%, 95.0%
-equiv, rtl, bench, gatesim, coverage    pass                 pass
-lvs, frozen, goals                      pass                 pass
-======================================  ===================  ===================
-
-The spare check reports the reach that the spares left still give: every
-function of the mix within 75.24 um of every partition cell and 37.57 um
-of every top cell, a spare scan flop within 18.02 um and 17.26 um.
-
-3. Final revision
-=================
-
-Commit 885e5ba lets the held-wire route route again a held net whose fault
-it cannot clear (runs/metal_eco.rst, section 4). A copy of the release
-run's build, with the changed layouts and sign-off folders left out, took
-``make signoff_final SIGNOFF_RECORD=--record`` at that commit: make found
-the 1.1 layouts of both revisions current by their stamps, rebuilt the
-patched sources, the changes of both revisions' levels (the final's
-floorplan check reads the base's) and the final's views, and signed off
-the final revision in 4,320 s (72 min). The final partition's route needed
-a second attempt, which routed net1286 again (86 nets). The closing table:
+Sign-off of the final revision's changed levels:
 
 ::
 
-    Sign-off summary, commit 885e5baea1197308085c9cd5ac252829e7d474dd, 72 min
+    final partition  OPEN routing  rules/Corner_Spacing/M2: 3, M3: 2
+                     FAIL drc      nothing fails under the pending rows for M2.S.6 and M3.S.6: remove the rows
+    final top        FAIL routing  nothing fails under the pending row for its corner faults: remove the row
+                     FAIL drc      nothing fails under the pending rows for M2.S.6 and M3.S.6: remove the rows
+                     OPEN levels   the partition's run is not PASS
 
-    clipped_final spur_chain           FAIL     22 min  SIGNOFF FAIL (spur_chain_clipped-final, exit 1)
-    clipped_final spur_canceller       FAIL     25 min  SIGNOFF FAIL (spur_canceller_clipped-final, exit 1)
-    (check_floorplan, check_top_floorplan, same_floorplan, four_state, scan_shift, scan_shift_top,
-     flat_timing, clock_spread, vt_share_chain, vt_share_top, spare_reach_chain, spare_reach_top: PASS)
-    signoff: 14 steps, 2 failed
+The kit's DRC deck finds no corner-spacing marker in either final level,
+the partition's eight copies included, and the final top's own route is
+clean: the FAIL verdicts come from pending rows that the commit carried
+for the release run's faults, which sign-off requires removed once nothing
+fails under them. The router's checker still finds 5 corner faults in the
+final partition. Every other check passed at both levels, with the
+release run's figures: setup +55.8 ps and hold +6.6 ps in the partition,
++23.3 ps and +11.9 ps at the top; flat timing +18.4 ps and +5.6 ps; clock
+spread 9.4 ps SS and 8.7 ps FF; IR drop 0.72% and 1.37%; mutants 93.3% and
+96.7%; ``[frozen]`` 0 cells added, removed, moved or resized, 86 nets
+rerouted against the goal of 87 and 15 against 17.
 
-The final partition failed routing (9 M2 and 37 M3 corner faults) and drc
-(3 and 24 markers); the final top failed routing (1 and 3 corner faults
-of its own, at the change's nets in the north strip), drc (14 and 33
-markers) and levels. Every other check passed at both levels.
-
-======================================  ===================  ===================
-Figure (final)                          Partition            Top
-======================================  ===================  ===================
-setup, func SS                          +55.8 ps             +23.3 ps
-hold, FF                                +6.6 ps              +11.9 ps
-flat timing: setup SS, hold FF          +18.4 ps, +5.6 ps, 0 slew pins, pass
-clock spread, flop means                9.4 ps SS, 8.7 ps FF (limit 17 ps)
-static IR drop                          0.72%                1.37%
-cells added, removed, moved, resized    0, 0, 0, 0           0, 0, 0, 0
-nets rerouted (goal)                    86 (86)              15 (15)
-spares used, left                       46, 164              7, 133
-mutants, all and control                93.3%, 95.0%         96.7%, 95.0%
-======================================  ===================  ===================
-
-4. Records
-==========
-
-runs/signoff.csv holds the four changed levels' figures from these two
-runs (``--record``). The release 1.1 and 1.0 rows are unchanged. The
-failed items stand in signoff/pending. ``make handoff_final`` was not run.
+``make handoff`` of this clone was left out of the record: the base
+revision's change had failed.

@@ -53,4 +53,6 @@ rel 1.2 chain base     sign-off        +68.9         0           +5.7        0  
 rel 1.2 top base       sign-off        +27.2         0           +13.7       0         65     1,068 (top cells alone)
 rel 1.2 chain final    sign-off        +55.8         0           +6.6        0         27     2,996
 rel 1.2 top final      sign-off        +23.3         0           +11.9       0         47     1,073 (top cells alone)
+d7090df chain final    sign-off        +55.8         0           +6.6        0         0      2,996
+d7090df top final      sign-off        +23.3         0           +11.9       0         0      1,073 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

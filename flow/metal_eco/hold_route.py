@@ -246,31 +246,38 @@ def main():
                                "--scratch", scratch, listing, f"{out_path}.scratch.odb", threads, reports,
                                blocked, iterations])
         if done.returncode != 0:
-            raise SystemExit(f"hold_route: the scratch route stopped (exit {done.returncode})")
+            if best is None:
+                raise SystemExit(f"hold_route: the scratch route stopped (exit {done.returncode})")
+            # the router gave up on a net among the obstructions: keep the best route so far
+            print(f"hold_route: attempt {attempt} stopped in the router (exit {done.returncode}), "
+                  f"the best route so far is kept")
+            break
         faults = read_markers(report, None)
         if report.exists():
             report.rename(Path(reports) / f"eco_route_drc_{attempt}.rpt")
         if faults:
+            # A fault beside an obstruction: the obstructions within 1 um
+            # of it are given up for good. Otherwise, a fault against a
+            # held net: that net is routed again with the changed ones, at
+            # most RELEASE_MAX a level.
             nets = set().union(*(set(entry[3]) for entry in faults))
-            released = sorted(nets - set(routed) - {"VDD", "VSS"})
-            if released and len(routed) - len(changed) + len(released) <= RELEASE_MAX:
-                # a fault against a held net: that net is routed again too
-                print(f"hold_route: attempt {attempt} left faults, {len(released)} held nets routed again: "
-                      f"{released}")
-                routed += released
-                continue
+            held = sorted(nets - set(routed) - {"VDD", "VSS"})
+            room = RELEASE_MAX - (len(routed) - len(changed))
             near = [entry for entry in obstructions
                     if any(entry[0] == layer and distance(entry[1], box) < 1.0
                            for _, layer, box, _ in faults)]
-            if best is None:
+            if near:
+                print(f"hold_route: attempt {attempt} left faults, {len(near)} obstructions near them dropped")
+                obstructions = [entry for entry in obstructions if entry not in near]
+                dropped += near
+            elif held and len(held) <= room:
+                print(f"hold_route: attempt {attempt} left faults, {len(held)} held nets routed again: {held}")
+                routed += held
+            elif best is None:
                 raise SystemExit(f"hold_route: faults left on {sorted(nets)[:8]}")
-            if not near:
-                print(f"hold_route: attempt {attempt} left faults away from the obstructions, stopped")
+            else:
+                print(f"hold_route: attempt {attempt} left faults that it cannot give back, stopped")
                 break
-            # an obstruction within 1 um of a fault is given up for good
-            print(f"hold_route: attempt {attempt} left faults, {len(near)} obstructions near them dropped")
-            obstructions = [entry for entry in obstructions if entry not in near]
-            dropped += near
             continue
 
         target_db = splice(routed, f"{out_path}.scratch.odb", edited)

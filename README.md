@@ -39,14 +39,16 @@ nets are routed with every other net's wires held (flow/metal_eco/,
 runs/metal_eco.rst, with the picture of the partition's changed nets in
 runs/spur_chain_metal_eco.png).
 
-The release run cloned commit c5cecd9 with build/ empty and ran `make
-signoff SIGNOFF_RECORD=--record` in 114 minutes (runs/release_1_2.rst).
+The release run cloned commit 60aba7f (flow of commit 885e5ba) with
+build/ empty, ran `make signoff SIGNOFF_RECORD=--record` in 169 minutes
+for both revisions, then `make handoff`, which built both changed hand-off
+sets in 246 s (runs/release_1_2.rst).
 
 | Level or check | Base | Final |
 |---|---|---|
-| `spur_chain_clipped` (`signoff`) | SIGNOFF FAIL: routing and drc, 37 corner-spacing faults on M2 and M3; 26 other checks pass | SIGNOFF FAIL: routing and drc, 46 corner-spacing faults; 26 other checks pass |
-| `spur_canceller_clipped` (`signoff`) | SIGNOFF FAIL: drc (the partition's corner faults in its eight copies) and levels; 27 other checks pass | SIGNOFF FAIL: routing (4 corner faults of its own), drc and levels; 26 other checks pass |
-| `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal) | 0, 0, 0, 0; 82 (82) and 15 (15) | 0, 0, 0, 0; 86 (86) and 15 (15) |
+| `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing and drc, 37 corner-spacing faults on M2 and M3 (pending); 26 other checks pass | SIGNOFF OPEN: routing and drc, 46 corner-spacing faults (pending); 26 other checks pass |
+| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies) and levels; 27 other checks pass | SIGNOFF OPEN: routing (4 corner faults of its own), drc and levels; 26 other checks pass |
+| `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal then) | 0, 0, 0, 0; 82 (82) and 15 (15) | 0, 0, 0, 0; 86 (86) and 15 (15) |
 | setup SS, hold FF: partition, top | +68.9 / +5.7 ps, +27.2 / +13.7 ps | +55.8 / +6.6 ps, +23.3 / +11.9 ps |
 | flat timing: setup SS, hold FF, slew | pass: +23.8 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over |
 | scan shift, four-state, floorplan checks, SLVT share | pass | pass (and the final floorplan against the base's) |
@@ -55,26 +57,44 @@ signoff SIGNOFF_RECORD=--record` in 114 minutes (runs/release_1_2.rst).
 | static IR drop, partition and top | 0.41%, 1.31% | 0.72%, 1.37% |
 | mutants (all, control), partition and top | 93.3%, 95.0%; 96.7%, 95.0% | 93.3%, 95.0%; 96.7%, 95.0% |
 
-In the release run the final partition's change stopped in its route (one
-short against a held net that the router could not clear), so the final
-revision's changed steps did not run. Commit 885e5ba routes such a held net
-again with the changed ones; the final column comes from `make
-signoff_final SIGNOFF_RECORD=--record` of that commit in a copy of the
-release run's build, whose 1.1 layouts make reused by their stamps (72
-minutes). The base revision's changed hand-off set was built
-(build/handoff/clipped_base); the final's was not. CI (`.ci/run`, empty
-HOME, fresh clone) passed on commit 885e5ba, 15 checks, in 1,450 s while
-that sign-off ran beside it, over the 20-minute aim; the release 1.2 steps
-add about five minutes to the 888 s of release 1.1. Later commits change
-only records and documents.
+No changed level is signed off: each ends SIGNOFF OPEN on the corner
+faults listed in signoff/pending, which `make signoff` counts as failed.
+Every figure equals the earlier runs' of the same flow.
 
-Open: the corner-to-corner spacing faults between the change's nets and
-held nets (the detailed router does not apply that rule against held
-special wiring; two remedies tried did not converge) stand in
-signoff/pending, so the changed layouts are not signed off. The change's
-hold route takes 24 minutes on the final partition, most of it in a first
-attempt that cannot clear one fault. The 1.1 figures and open items below
-still hold for the 1.1 layouts.
+The corner faults come from the held-wire route: the detailed router does
+not apply the 20 nm corner-to-corner rule against held special wiring.
+From commit d7090df the route checks each clean result whole with the
+router's own checker and routes again with an obstruction over each
+marker (specification, section 15.5; runs/metal_eco.rst). A clean clone
+of d7090df running `make signoff` (runs/release_1_2.rst, section 2)
+gave:
+
+- final partition: 5 corner faults left of 46 (routing OPEN), and the
+  kit's DRC deck finds none of M2.S.6 and M3.S.6; the pending DRC rows
+  written for 46 faults then failed the drc check as stale (`remove the
+  row`). Timing, `[frozen]` (86 nets rerouted, goal 87) and every other
+  check as before.
+- final top: no corner fault of its own (4 before) and none in the DRC
+  deck, the partition's copies included; routing and drc failed only on
+  the pending rows that the commit still carried for the release run's
+  faults (`remove the row`), and levels stayed OPEN on the partition.
+- base partition: the change stopped: a held net routed again among the
+  obstructions stopped the router (DRT-0255), so no base step that reads a
+  changed layout ran. The next commit gives up obstructions near a fault
+  before it routes a held net again and keeps the best route if the
+  router stops. A trial of that script on the base partition's change
+  (copy of a release build, 6 threads) went from 37 markers to 14 in
+  three routes (runs/metal_eco.rst); it has not been signed off.
+
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit 885e5ba; later
+commits change the held-wire route, the sign-off step rules and documents.
+
+Open: the corner-to-corner spacing faults stand in signoff/pending, so no
+changed level is signed off; no single release run has yet built both
+revisions with the corner-fault route. The change's hold route takes
+about an hour on each partition with the obstruction routes. The 1.1
+figures and open items below still hold for the 1.1 layouts, and the
+release 1.1 rows of runs/signoff.csv are still release 1.0's.
 
 ## Release 1.1
 
