@@ -105,8 +105,9 @@ base partition, trial                          the same, with the five obstructi
                                                ``net1506``, and the first route (37 markers) was kept
 base partition, trial of the next commit       the five obstructions near the faults given up and
                                                ``net1506`` left held: the third route was clean, with
-                                               14 markers after the splice (from 37); the trial
-                                               continued beyond this record
+                                               14 markers after the splice (from 37); the fourth left
+                                               a fault and gave up 2 more obstructions; the fifth left
+                                               12 markers; the sixth was stopped unfinished
 =============================================  ===========================================================
 
 Where an obstruction stands at a pin, the router cannot reach the pin

@@ -84,7 +84,8 @@ gave:
   before it routes a held net again and keeps the best route if the
   router stops. A trial of that script on the base partition's change
   (copy of a release build, 6 threads) went from 37 markers to 14 in
-  three routes (runs/metal_eco.rst); it has not been signed off.
+  three routes and 12 in five, and its sixth route was stopped unfinished
+  (runs/metal_eco.rst); it has not been signed off.
 
 CI (`.ci/run`, empty HOME, fresh clone) passed on commit 885e5ba; later
 commits change the held-wire route, the sign-off step rules and documents.
