@@ -191,3 +191,38 @@ ci_bench_clipped: $(CLIPPED_BASE_DESIGNS) $(CLIPPED_FINAL_DESIGNS)
 	signoff run signoff/spur_chain_clipped.toml $(CLIPPED_CHAIN_FINAL_VARIANT) --only design,bench \
 	    --out build/signoff/ci_chain_final_clipped || failed=1; \
 	[ $$failed -eq 0 ]
+
+# ===========================================================================
+# Skew between the two clock pins
+# ===========================================================================
+
+# Sign-off takes the rising edges of reg_clk and core_clk at the top's pins
+# as coincident. The slack of the paths between the two domains, at SS and
+# FF on sign-off's parasitics, bounds the skew that the chip may add: a late
+# reg_clk eats the setup slack from reg_clk and the hold slack into it, an
+# early one the others.
+define clock_skew
+.PHONY: clock_skew_$(1)
+clock_skew_$(1):
+	@mkdir -p build/clock_skew
+	SKEW_LIBS="$$(call ECO_PATHS_LIBS,$(3),SS)" SKEW_ODB=$(2)/6_final.odb SKEW_SPEF=$(3)/parasitics/SS.spef \
+	    SKEW_SDC=constraints/spur_canceller_func.sdc SKEW_CORNER=SS SKEW_REPORT=build/clock_skew/$(1)_ss.txt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ss.log
+	SKEW_LIBS="$$(call ECO_PATHS_LIBS,$(3),FF)" SKEW_ODB=$(2)/6_final.odb SKEW_SPEF=$(3)/parasitics/FF.spef \
+	    SKEW_SDC=constraints/spur_canceller_func.sdc SKEW_CORNER=FF SKEW_REPORT=build/clock_skew/$(1)_ff.txt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ff.log
+	cat build/clock_skew/$(1)_ss.txt build/clock_skew/$(1)_ff.txt | awk ' \
+	    NF < 6 { print "clock_skew: unread line: " $$$$0; bad = 1; next } \
+	    { key = $$$$2 ">" $$$$3 ":" $$$$4; if (!(key in worst) || $$$$5 < worst[key]) worst[key] = $$$$5; print } \
+	    END { if (bad || length(worst) != 4) { print "clock_skew: missing crossings"; exit 1 } \
+	        late = worst["reg_clk>core_clk:setup"] < worst["core_clk>reg_clk:hold"] ? \
+	            worst["reg_clk>core_clk:setup"] : worst["core_clk>reg_clk:hold"]; \
+	        early = worst["reg_clk>core_clk:hold"] < worst["core_clk>reg_clk:setup"] ? \
+	            worst["reg_clk>core_clk:hold"] : worst["core_clk>reg_clk:setup"]; \
+	        printf "reg_clk may arrive up to %.1f ps later and %.1f ps earlier than core_clk\n", late, early }' \
+	    > build/clock_skew/$(1).txt
+	cat build/clock_skew/$(1).txt
+endef
+
+$(eval $(call clock_skew,clipped,$(CLIPPED_TOP_BUILD),build/signoff/spur_canceller_clipped))
+$(eval $(call clock_skew,final_clipped,$(CLIPPED_TOP_FINAL_BUILD),build/signoff/spur_canceller_final_clipped))

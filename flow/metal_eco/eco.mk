@@ -10,6 +10,12 @@ ECO_SCRIPTS := $(ECO_DIR)/netsim.py $(ECO_DIR)/plan.py $(ECO_DIR)/clipped.py \
 ECO_TOP_LAYER_spur_chain     := M4
 ECO_TOP_LAYER_spur_canceller := M4
 
+# The top's change also carries the bridge mend, which bridge.py adds to
+# the ID change before plan.py maps both.
+ECO_PLAN_spur_chain        := plan.py
+ECO_PLAN_spur_canceller    := bridge.py
+ECO_SCRIPTS_spur_canceller := $(ECO_DIR)/bridge.py
+
 # level, start build, change build, flow config, threads, dont-use, extra flow variables
 define metal_eco_orfs
 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,7 +37,7 @@ endef
 # parasitics and GDS.
 define metal_eco
 $(3)/eco.stamp: $(2)/6_final.gds $(8) $(9) FORCE
-	$$(call stamp,$(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.v $(ECO_SCRIPTS) $(8) $(9),$(5) $(1) $(ECO_TOP_LAYER_$(1)))
+	$$(call stamp,$(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.v $(ECO_SCRIPTS) $(ECO_SCRIPTS_$(1)) $(8) $(9),$(5) $(1) $(ECO_TOP_LAYER_$(1)))
 
 $(3)/6_1_fill.odb: $(3)/eco.stamp
 	rm -rf $(3)/6_* $(3)/logs $(3)/reports $(3)/objects
@@ -40,7 +46,7 @@ $(3)/6_1_fill.odb: $(3)/eco.stamp
 	cp $(2)/6_final.sdc $(3)/6_0_start.sdc
 	ECO_START=$(3)/6_0_start.odb ECO_PLACES=$(3)/eco_places.tsv \
 	    openroad -no_init -no_splash -threads 1 -exit $(ECO_DIR)/dump_places.tcl > $(3)/logs/6_0_places.log
-	cd $(ECO_DIR) && python3 plan.py $(1) $(CURDIR)/$(2)/6_final.v $(CURDIR)/$(3)/eco_places.tsv \
+	cd $(ECO_DIR) && python3 $(ECO_PLAN_$(1)) $(1) $(CURDIR)/$(2)/6_final.v $(CURDIR)/$(3)/eco_places.tsv \
 	    $(CURDIR)/$(3)/eco_edits.tcl $(CURDIR)/$(3)/reports/eco_plan.txt $(CURDIR)/$(9)
 	$(call metal_eco_orfs,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) run RUN_SCRIPT=$(ECO_DIR)/metal_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_metal_eco ECO_EDITS=$(CURDIR)/$(3)/eco_edits.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1))
@@ -135,3 +141,9 @@ $(eval $(call metal_eco_paths,chain,$(CLIPPED_CHAIN_BUILD),build/signoff/spur_ch
 $(eval $(call metal_eco_paths,chain_final,$(CLIPPED_CHAIN_FINAL_BUILD),build/signoff/spur_chain_final_clipped,constraints/spur_chain_func.sdc))
 $(eval $(call metal_eco_paths,top,$(CLIPPED_TOP_BUILD),build/signoff/spur_canceller_clipped,constraints/spur_canceller_func.sdc))
 $(eval $(call metal_eco_paths,top_final,$(CLIPPED_TOP_FINAL_BUILD),build/signoff/spur_canceller_final_clipped,constraints/spur_canceller_func.sdc))
+
+# The bridge change's whole check, seen to fail on broken networks: run on
+# the released top's synthesis, without spares
+.PHONY: bridge_probe
+bridge_probe: $(TOP_BUILD)/1_synth.v $(CLIPPED_TOP_SYNTH)/1_synth.v
+	cd $(ECO_DIR) && python3 bridge_probe.py $(CURDIR)/$(TOP_BUILD)/1_synth.v $(CURDIR)/$(CLIPPED_TOP_SYNTH)/1_synth.v
