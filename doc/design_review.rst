@@ -39,8 +39,8 @@ R4     After a reset every lane is gated while no sample   serious   The gate en
        comes, and a plan write waits for a period start              sequencer is idle.
        that never comes, so BVALID never rises.
 R5     A core reset drops an SRAM access in flight, and a  serious   An outstanding access completes with SLVERR at a    test=core_reset,
-       short register reset leaves an old response that              core reset; the register reset lasts at least 128   test=reg_reset
-       answers the next access.                                      core cycles.
+       short register reset leaves an old response that              core reset; after a register reset the bridge       test=reg_reset
+       answers the next access.                                      drops the old response (R19).
 R6     r >= 32,640 rounds to 128, which reads as -128 in   serious   Every rounding saturates, the weight add saturates  test=overrun,
        8 bits and drives the loop the wrong way.                     at 24 bits and the tone sum is exact in 23 bits.    model/test_model.py
 R7     50% of the first outline left 0.054 um2 per cell,   serious   The outline follows the placed area at 50%: 39.312  first_synthesis,
@@ -77,8 +77,12 @@ R17    A gain step while a host write waits moves a        serious   Each pendin
        write between a slot's read and its write-back.               back to its entry is in flight.
 R18    A host write waiting to merge hangs the register    serious   While the sequencer is idle and the pipeline has    test=host_writes
        bus when samples stop.                                        drained, every pending write is written directly.
-R19    A chain response held across a register reset       serious   The bridge's core side discards responses while     test=reg_reset
-       answers the first access after it.                            the synchronized register reset is applied.
+R19    A chain response held across a register reset       serious   The bridge sends a chain request only while the     test=reg_reset_old_response,
+       answers the first access after it.                            slave holds its command, and takes a response only  test=reg_reset_old_request
+                                                                     once the held access's request has gone out. The
+                                                                     old response is dropped, and the first access to
+                                                                     that chain waits until the chain is ready again
+                                                                     (specification, section 8).
 R20    The lane-gating rows resumed tracking after the     minor     Both rows follow section 6.6: no increment in the   test=track_lane_gating
        first two periods after the gate opens. A lane off            first two periods of each run of periods in which
        for one period keeps its gate open, yet section               the lane is on.
@@ -137,7 +141,7 @@ R34    The requirements gate the clock of a lane whose     minor     A probe at 
 R35    Neither level carries spare cells, so a fix found   minor     Groups of spares stand within 20 um of every cell   spare_reach_chain,
        after the base layers are released needs new base             of both levels, with flops on the tree and in the   spare_reach_top (runs/)
        layers for all nine blocks.                                   scan chains (specification, section 15).
-R36    CLIPPED can be set and cleared in one cycle, when  minor     The event wins, as for OVERRUN: the clear needs     test=clipped (clipped_clear_cycle)
+R36    CLIPPED can be set and cleared in one cycle, when   minor     The event wins, as for OVERRUN: the clear needs     test=clipped (clipped_clear_cycle)
        a saturated sample meets the clearing write.                  no event in the same cycle. The bench moves the
                                                                      sample across the write's cycle.
 R37    The spare flops have no reset, so the flag's        minor     The flag's D is NOR2(next_n, ~reset_n), a           test=clipped (clipped_core_reset,

@@ -8,7 +8,7 @@ Spur canceller: interface
 This document gives what is seen at the ports and registers of
 ``spur_canceller`` and of its partition ``spur_chain``, fully enough to
 verify the block from. The arithmetic of the cancellation is given in the
-specification (doc/plan.rst, section 4) and the reference model
+specification, section 4, and the reference model
 (model/spur_model.py) follows it bit for bit. Cycle counts are core_clk
 cycles, and an edge is a rising edge of core_clk.
 
@@ -82,6 +82,8 @@ on ``rx_out_*`` exactly 4 cycles later: a sample sampled at edge E is
 presented after edge E + 3 and sampled by the receiver at edge E + 4. The
 output's valid follows the input's valid with the same delay, and
 ``rx_out_i`` and ``rx_out_q`` hold their last value while the valid is 0.
+The start of a core reset is the exception: samples sampled at edges
+Tf - 1 to Tf + 1 of section 8.1 still change them, with the valid at 0.
 
 The nominal rate is 61.44 Msps, so samples arrive 16 or 17 cycles apart. A
 sample that arrives fewer than 16 cycles after the sample that started the
@@ -108,12 +110,17 @@ freeze (specification, section 6.2).
 ----------------
 
 The AXI4-Lite slave has a 16-bit byte address and 32-bit data and runs on
-``reg_clk``. It takes one transaction at a time. While it is idle,
+``reg_clk``. It processes one transaction at a time. While it is idle,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1, and it
 takes the write address and the write data in any order. A write is
-processed once both have arrived. When a complete write and a read are
-waiting at the same edge, the write is processed first. Address bits
-[1:0] are ignored.
+processed once both have arrived. While a write waits for its address or
+its data, the slave takes and processes a read, and takes the missing half
+of the write after the read has been answered. When a complete write and a
+read are taken at the same edge, the write is processed first. The read is
+then made at the edge at which the write's response is taken, and section 8
+applies to it from that edge. A read held behind a write whose response is
+taken after a core reset has ended is therefore answered OKAY with the
+chain's value after the reset. Address bits [1:0] are ignored.
 
 A write with ``s_axi_wstrb`` other than 4'b1111 has no effect and is
 answered with SLVERR. A write or read of an address that is not listed
@@ -147,11 +154,18 @@ Offset   Name            Access  Reset        Fields
 0x00C    IRQ_ENABLE      RW      0            [7:0] enables bit c of IRQ_STATUS onto ``irq``
 =======  ==============  ======  ===========  ==============================================================
 
-``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is 1 in both. A
-write of 1 to an IRQ_STATUS bit clears it. An event that arrives in the
-same cycle as the clearing write leaves the bit set. A write to ID or
-CONFIG has no effect and is answered OKAY. Other offsets of the global
-window answer SLVERR.
+``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is 1 in both.
+Bits [31:8] of IRQ_STATUS and IRQ_ENABLE read 0, and writes to them are
+ignored. A write to ID or CONFIG has no effect and is answered OKAY. Other
+offsets of the global window answer SLVERR.
+
+Status timing is counted at the top ports. E is the edge at which the top
+samples a sample (section 3), and A is the reg_clk edge of an access's AXI
+handshake, for a write the later of AW and W. An overrun sampled at edge E
+sets its chain's IRQ_STATUS bit at the first reg_clk edge after E + 3, and
+``irq`` follows at the same edge. A write of 1 to an IRQ_STATUS bit clears
+it at edge A + 2. An event that sets the bit at that same edge leaves it
+set, so an overrun sampled at A - 3 or later survives the clear.
 
 The version field counts changes of the register map. It is 0x01 in
 release 1.1 and 0x02 from release 1.2, which adds STATUS.CLIPPED
@@ -176,8 +190,9 @@ Offset         Contents                                                Width
 0x800 - 0xFFF  weight entry (bank g, spur s) at 0x800 + 0x200 g + 8 s  64
 =============  ======================================================  ==========
 
-An entry of a spur that the chain does not have (s >= 16 x ``LANES``,
-so s >= 16) answers SLVERR.
+An access that reaches the chain for an entry of a spur that the chain
+does not have (s >= 16 x ``LANES``, so s >= 16) answers SLVERR. Section
+6.4 lists the entry accesses that reach no chain.
 
 6.2 Chain registers
 -------------------
@@ -198,15 +213,16 @@ r = x - y saturated in I or in Q at the 16-bit subtraction, that is, whose
 exact difference lies outside -32768 to 32767. A residual of exactly
 0x7FFF or 0x8000 that did not saturate leaves the bit unchanged, as does
 an overrun sample, which starts no period. The bit stays set until a write
-of 1 to STATUS bit 6 or a core reset. As for OVERRUN, a saturated sample in
-the cycle of the clearing write leaves the bit set, and a write of 0
-leaves it unchanged. CLIPPED exists from release 1.2; release 1.1 reads 0
-in bit 6.
+of 1 to STATUS bit 6 or a core reset, and a write of 0 leaves it
+unchanged. CLIPPED exists from release 1.2; release 1.1 reads 0 in bit 6.
 
-A saturated residual is presented on ``rx_out_*`` after core edge R.
-CLIPPED is set at edge R + 1. A STATUS read whose response the partition
-presents on ``cfg_rsp_*`` after edge R + 2 or later reads 1. A read
-answered after edge R + 1 or earlier may read 0 or 1.
+With E and A as in section 5.3, a sample sampled at edge E sets OVERRUN or
+CLIPPED at edge E + 3. For a sample that starts a period, the period
+fields of STATUS change at edge E + 2. A STATUS read with its handshake at
+edge A sees the events of samples sampled at A or earlier. A write of 1
+clears OVERRUN or CLIPPED at edge A + 4. An event that sets the bit at
+that same edge leaves it set, so an overrun or a saturated sample sampled
+at A + 1 or later survives the clear.
 
 Unlisted register offsets answer SLVERR, and unused bits read 0. The block
 is built with ``LANES`` = 1, so SPUR_ENABLE bits [31:16] read 0. A build
@@ -239,18 +255,19 @@ An entry is accessed as two words: the low word (bits [31:0]) at its
 offset and the high word (bits [63:32]) at offset + 4.
 
 * A write of the low word is held in the bridge's staging register and
-  answered OKAY. It reaches no chain, so it is answered OKAY also for a
-  spur that the chain does not have.
+  answered OKAY.
 * A write of the high word commits the whole entry, with the staging
   register as the low word, in one request to the chain.
 * A read of the low word reads the whole entry from the chain, returns
   bits [31:0] and latches bits [63:32] in the bridge.
 * A read of the high word returns the latched bits from the last low-word
-  read that was answered OKAY, and reaches no chain.
+  read that was answered OKAY.
 
-The staging and latch registers are shared by all chains and cleared by a
-register reset. A read of a weight entry whose valid bit is clear returns
-zero weights and the stored step state.
+A low-word write and a high-word read reach no chain, so they are answered
+OKAY for any spur, also one that the chain does not have, and also during
+a core reset. The staging and latch registers are shared by all chains and
+cleared by a register reset. A read of a weight entry whose valid bit is
+clear returns zero weights and the stored step state.
 
 7. Partition ports
 ==================
@@ -306,23 +323,32 @@ an SRAM is read in a cycle whose data is not used.
 
 ``core_rst_n`` low resets the core domain: the chains' registers, valid
 bits, tone sums and pipelines, and the bridge's core side. SRAM contents
-are kept. During a core reset no sample is accepted, ``rx_out_valid`` is 0,
-gain events are ignored and every chain access made is answered SLVERR
-with no effect. An access outstanding when the core reset starts is
-answered SLVERR, and whether its write took effect is unknown. An access
-whose handshake completes within two core cycles after ``core_rst_n``
-falls counts as outstanding, because the reset is still being
-synchronized. A response that reaches the AXI port within 4 core cycles
-after ``core_rst_n`` falls can still be OKAY. The register domain (global
-registers, IRQ_STATUS, staging) is unaffected.
-A core reset in mid-traffic cuts the write-backs in flight, so the phases
-of the period that it interrupts are advanced for some slots and not for
-others. Software that needs a known phase writes the plan entries again
-after a core reset. After a core reset every weight reads as zero until it
-is written or adapted, the chain uses gain bank 0 and adaptation stays
-frozen until the chain's first gain event. Samples and gain events sampled
-at the ports within 8 core cycles after ``core_rst_n`` rises may be
-ignored; from then on every one is taken.
+are kept. During a core reset no sample is accepted, ``rx_out_valid`` is
+0, gain events are ignored and every access made that reaches a chain
+(section 6.4) is answered SLVERR with no effect. An access outstanding
+when the core reset starts is answered SLVERR, and whether its write took
+effect is unknown. An access whose handshake completes within two core
+cycles after ``core_rst_n`` falls counts as outstanding, because the reset
+is still being synchronized. A response that reaches the AXI port within 4
+core cycles after ``core_rst_n`` falls can still be OKAY. The register
+domain (global registers, IRQ_STATUS, staging) is unaffected. A core reset
+in mid-traffic cuts the write-backs in flight, so the phases of the period
+that it interrupts are advanced for some slots and not for others.
+Software that needs a known phase writes the plan entries again after a
+core reset. After a core reset every weight reads as zero until it is
+written or adapted, the chain uses gain bank 0 and adaptation stays frozen
+until the chain's first gain event. The core reset also sets the latched
+plan buffer to 0, so a first period with PLAN_SELECT at 1 is a plan swap
+and clears the weight valid bits that host writes have set since the
+reset. Samples and gain events sampled at the ports within 8 core cycles
+after ``core_rst_n`` rises may be ignored; from then on every one is
+taken.
+
+On the sample path the reset acts as follows, with Tf the first edge that
+samples ``core_rst_n`` low. Samples sampled at Tf - 2 or earlier come out
+normally. Samples sampled at Tf - 1 or later give no ``rx_out_valid``,
+which is 0 from edge Tf + 2. An overrun sampled at Tf - 2 may or may not
+set its IRQ_STATUS bit, and one sampled at Tf - 1 or later does not.
 
 The minimum length of a core reset is 16 core cycles. It covers the
 synchronizer, the distribution registers, the opening of the lane clock
@@ -332,15 +358,31 @@ gates and two edges at every lane flop.
 ------------------
 
 ``reg_rst_n`` low resets the register domain: the AXI slave, the global
-registers, the staging and latch registers and the bridge, whose core side
-discards every chain response that arrives while the register reset is
-applied. While it is applied, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0.
-The chains go on cancelling with their configuration. A chain access that
-was outstanding may still take effect. The minimum length of a register
-reset is 128 core cycles (64 reg_clk cycles), which is longer than any
-chain access, so no response to a request made before it reaches the
-bridge afterwards.
+registers, the staging and latch registers and the bridge. The reset acts
+at the second reg_clk edge after the first one that samples ``reg_rst_n``
+low. Until then the slave can still take an access, which then counts as
+outstanding. Its readies can still be 1 at that edge itself, and an access
+whose handshake completes there is discarded with no effect and no
+response. From that edge until the reset ends, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``
+and ``irq`` are 0. The chains go on cancelling with their configuration.
+The minimum length of a register reset is 128 core cycles (64 reg_clk
+cycles).
+
+An access that is outstanding at the register reset gets no response. If
+its request had reached its chain, it may still take effect there, and if
+it was still waiting for the chain, it is dropped and never sent. The
+chain's response to it arrives before that chain takes another request,
+and the bridge drops it, so it never answers a later access. The first
+access to that chain after the reset waits until the outstanding access
+has finished and the chain is ready again, and is then sent and answered
+as usual. Accesses to other chains and to the global registers are not
+delayed. At the nominal 61.44 Msps (samples 16 or 17 cycles apart) the
+outstanding access has ended within the minimum length of the register
+reset. While samples arrive exactly 16 cycles apart, an outstanding SRAM
+entry access waits for the first gap of 17 cycles or more (specification,
+section 8), and the first access to its chain waits with it, without
+bound. These rules hold from release 1.2 (specification, section 15.5).
 
 8.3 Both resets
 ---------------
@@ -371,9 +413,11 @@ gain event or plan swap while a host write waits     the write is classified aga
                                                      once, in the entry that it addresses
 host write while samples stop                        completes without samples (section 8 of the specification)
 SRAM access, samples 16 cycles apart                 waits for the first gap of 17 cycles or more, without bound
-host read of an adapting entry                       returns the entry as the loop held it at one point from the
-                                                     period in flight at the request to the response; the two
-                                                     words of one read come from the same point
+host read of an adapting entry                       returns the entry as it stood at one point from the start of
+                                                     the oldest period still writing back when the request
+                                                     arrives to the response. At 16-cycle spacing two periods
+                                                     write back at once. The two words of one read come from
+                                                     the same point.
 write of a chain register (SPUR_ENABLE, CONTROL)     applies to every period whose sample is sampled at the top port
                                                      at edge A + K or later, where A is the edge of the AXI
                                                      handshake that completes the write (the later of AW and W)

@@ -20,7 +20,7 @@ The block is built in ASAP7 at 1.0 GHz. One chain partition
 (``spur_canceller``), which holds the AXI4-Lite register block, the sample
 port registers and the distribution of configuration and gain events.
 Ports, registers and every outcome seen at them are given in the interface
-specification (doc/interface.rst).
+specification.
 
 2. Levels and sizes
 ===================
@@ -403,7 +403,7 @@ period lasts at least 16 cycles and a window 16.
 --------------
 
 The planned pipeline of one slot is listed below. The RTL sets the exact
-stage boundaries, and doc/interface.rst is not affected by them.
+stage boundaries, and the interface specification is not affected by them.
 
 ================================  =======
 Stage                             Cycles
@@ -438,12 +438,13 @@ period that has started.
 The latched gain bank is the state of the last gain event that the period
 sees (interface specification, section 4). Adaptation is frozen for F
 periods, F = max(2, FREEZE_PERIODS), counted from the first period that
-latches a gain event or a plan swap. Every gain event counts, whether its
-state differs or not. After a gain step the next two outputs are formed
-with the old bank, so their residuals must not update the new one; two
-periods is therefore the least freeze. After a core reset the chain uses
-gain bank 0 and keeps adaptation frozen until a period latches its first
-gain event.
+latches a gain event or a plan swap. F is taken from FREEZE_PERIODS in
+that period, so a later write changes only later freezes. Every gain event
+counts, whether its state differs or not. After a gain step the next two
+outputs are formed with the old bank, so their residuals must not update
+the new one; two periods is therefore the least freeze. After a core reset
+the chain uses gain bank 0 and keeps adaptation frozen until a period
+latches its first gain event.
 
 6.3 Plan swap
 -------------
@@ -532,9 +533,14 @@ Bits [15:4] are stored and read back and have no other function.
 8. Host access to the SRAMs
 ===========================
 
-The partition's configuration port takes one request at a time. Register
-accesses complete in a fixed number of cycles. SRAM accesses are
-scheduled against the slot pipeline by these rules.
+The partition's configuration port takes one request at a time. A chain
+register access taken alone is answered 8 core cycles after its AXI
+handshake at edge A, in both revisions. Its response (``s_axi_bvalid`` or
+``s_axi_rvalid``) is presented after edge A + 6 and is taken at edge A + 8
+by a master whose ready is 1. The exception is the first access to a chain
+after a register reset, which waits for that chain's outstanding access
+(below). SRAM accesses are scheduled against the slot pipeline by these
+rules.
 
 * A read uses the first cycle in which no slot reads that SRAM. At
   61.44 Msps such a cycle comes at least every four samples.
@@ -551,15 +557,40 @@ scheduled against the slot pipeline by these rules.
 * A host write of a weight entry sets that entry's valid bit.
 
 With samples at 61.44 Msps or stopped, every access completes within 128
-core cycles of its request. While samples arrive exactly 16 cycles apart,
-the slot schedule leaves no free cycle, and an SRAM access waits until a
-gap of 17 cycles or more comes; register accesses are not affected. Interactions as seen from the register
+core cycles, counted from the AXI handshake that completes the access to
+the first cycle of its response (``s_axi_bvalid`` or ``s_axi_rvalid``).
+While samples arrive exactly 16 cycles apart, the slot schedule leaves no
+free cycle, and an SRAM access waits until a gap of 17 cycles or more
+comes. Register accesses are not affected, except the first access to a
+chain after a register reset. Interactions as seen from the register
 interface are given in the interface specification, section 9.
+
+A register reset does not reach the chains, so a chain access that is
+outstanding when it comes goes on in its chain and may still take effect.
+The bridge of release 1.2 (section 15.5) sends a chain request only while
+the AXI slave holds the access's command, so a request that is still
+waiting for its chain (``cfg_req_ready`` at 0) is dropped by the reset and
+is never sent with a later command's fields. A chain response counts as
+the held access's answer only once that access's request has gone out. A
+flag records this. It is set when the request is sent and cleared when the
+slave takes a new command or holds none. The response of the outstanding
+access arrives before its chain takes another request, so the bridge drops
+it and it never answers a later access. The first access to that chain
+after the reset therefore waits until the outstanding access has finished
+and the chain is ready again, and is then sent and answered as usual.
+Accesses to the other chains and to the global registers are not delayed.
+At the nominal 61.44 Msps (samples 16 or 17 cycles apart) the outstanding
+access has ended within the minimum length of the register reset. While
+samples arrive exactly 16 cycles apart, an outstanding SRAM access waits
+for the first gap of 17 cycles or more, and the first access to its chain
+waits with it, without bound. The outcome at the ports is given in the
+interface specification, section 8.2.
 
 9. Top level
 ============
 
-The AXI4-Lite slave takes one transaction at a time. The bridge turns each
+The AXI4-Lite slave processes one transaction at a time (interface
+specification, section 5.1). The bridge turns each
 chain access into one request on that chain's configuration port, which
 carries 64-bit data, and returns its response. Entries wider than 32 bits
 are written through a staging register in the bridge, and a read of an
@@ -627,7 +658,7 @@ partition's own run is fed at the planned crossings of the top's M6 straps
 over its M5 pins. The top's M6 straps alternate VDD and VSS every 2.7 um,
 so that both strips and every partition are crossed by both nets every
 5.4 um. The chip grid assumed for the top's own run is given in the
-integration notes, section 2.
+integration notes, section 4.
 
 12. Timing budgets
 ==================
@@ -1027,6 +1058,12 @@ section 15.4. The RTL of the change is a patch of the 1.1 sources
   clears it, so an event in the cycle of the clearing write leaves it set.
   A read of index 2 returns it in bit 6.
 - ``global_regs`` answers ID with 0x53504302.
+
+Release 1.2 also carries a change of the bridge (``chain_bridge``) in the
+top of both revisions, as part of the same metal-only change. It drops the
+request and the late response of a chain access that a register reset
+leaves outstanding (section 8), and its RTL is
+eco/clipped/rtl_bridge.patch.
 
 Function and netlist taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
