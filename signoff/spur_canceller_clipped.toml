@@ -25,9 +25,9 @@ synth             = "build/spur_canceller_clipped_synth/1_synth.v"
 description       = "designs/spur_canceller_clipped.json"
 chain             = "build/spur_chain_clipped"
 start             = "build/spur_canceller/6_final.odb"
-# the plan's 15 nets whose pins change, and the 2 held nets that the
+# the plan's 57 nets whose pins change, and the 2 held nets that the
 # held-wire route may route again (specification, section 15.5)
-nets_rerouted_max = "17"
+nets_rerouted_max = "59"
 
 # The netlist for equivalence is the patched RTL's own synthesis (make
 # synth_clipped), not the released one.
@@ -44,7 +44,7 @@ gds   = "$build/6_final.gds"
 start  = "$start"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "STATUS.CLIPPED and the new ID are a metal-only change of the released layout: every cell, fill cell and partition keeps its place, the pins and outline stay, and the change's wires stay on M2 to M4 (specification, section 15.5), so the M6 and M7 grid and clock trunk, the layers above and their vias keep their masks"
+reason = "STATUS.CLIPPED, the new ID and the bridge mend are a metal-only change of the released layout: every cell, fill cell and partition keeps its place, the pins and outline stay, and the change's wires stay on M2 to M4 (specification, section 15.5), so the M6 and M7 grid and clock trunk, the layers above and their vias keep their masks"
 
 [[goal]]
 figure = "cells_added"

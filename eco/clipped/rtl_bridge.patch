@@ -36,16 +36,18 @@
      always @(posedge core_clk) begin
          cfg_req_write <= cmd_write;
          cfg_req_addr  <= {cmd_addr[11:3], cmd_addr[2] & ~entry};
-@@ -126,9 +133,17 @@
+@@ -126,9 +133,19 @@
      // Core side, response
      // -----------------------------------------------------------------------
  
 +    // A response counts only once the held command's request has gone out.
 +    // An access left outstanding by a register reset is answered before its
 +    // chain takes another request, so its response finds the flag clear and
-+    // is dropped. The flag clears with the command.
++    // is dropped. The flag sets one cycle after the send, from the request
++    // register, which is still two cycles before the earliest response, and
++    // clears with the command.
 +    always @(posedge core_clk) begin
-+        request_sent <= forward & ((request_sent & ~command_new) | (|send));
++        request_sent <= forward & ((request_sent & ~command_new) | (|cfg_req_valid));
 +    end
 +
      // The hold clears once the register side stops waiting, by taking the

@@ -15,8 +15,8 @@ chain response only once the held command's request has gone out:
   cfg_req_valid and request_waiting moves to core_rst_n & forward, which
   is the same as masking the request with forward.
 - request_sent: a spare flop on the core clock, D = forward &
-  ((request_sent & ~command_new) | any send). The send nets are the D
-  nets of cfg_req_valid.
+  ((request_sent & ~command_new) | any cfg_req_valid), from the request
+  registers' outputs.
 - response gating: the nets at which the response multiplexer joins the
   chains are found by function, and each is gated with request_sent.
 
@@ -290,6 +290,8 @@ def clock_root(netlist, net):
 def spur_canceller(netlist, planner):
     change = clipped.spur_canceller(netlist, planner)
     id_checks = change.checks
+    id_gates = change.gates
+    change.gates = []
     reg = netlist.reg
     bridge = Bridge(netlist)
     pins = planner.instance_pins
@@ -310,7 +312,6 @@ def spur_canceller(netlist, planner):
     forward = tap("forward", bridge.forward)
     forward_n = tap("forward_n", inverse(bridge.forward))
     reset_n = tap("core_reset_n", bridge.reset_n)
-    same = tap("command_same", bridge.same)
 
     # Request & forward: the reset pins of the request cone
     targets = set()
@@ -322,11 +323,12 @@ def spur_canceller(netlist, planner):
         raise SystemExit("bridge: no reset pin reaches only the request registers")
     planner.report.append(f"request cone: {len(reset_pins)} reset pins move to core_rst_n & forward")
     polarities = {polarity for _, _, polarity in reset_pins}
+    reset_gates = []
     if "+" in polarities:
         reset_n_n = tap("core_reset", inverse(bridge.reset_n))
-        change.gates.append(Gate("request_reset_n", "NOR2", [reset_n_n, forward_n], anchor))
+        reset_gates.append(Gate("request_reset_n", "NOR2", [reset_n_n, forward_n], anchor))
     if "-" in polarities:
-        change.gates.append(Gate("request_reset", "NAND2", [reset_n, forward], anchor))
+        reset_gates.append(Gate("request_reset", "NAND2", [reset_n, forward], anchor))
     for instance, pin, polarity in reset_pins:
         change.rewires.append((instance, pin, "request_reset_n" if polarity == "+" else "request_reset"))
 
@@ -347,22 +349,17 @@ def spur_canceller(netlist, planner):
     flop = Flop("request_sent", best[1], "sent_d", sent_stored, f"{BRIDGE}.request_sent")
     change.flops.append(flop)
 
-    # Any send: the D nets of cfg_req_valid, OR-ed in a tree
-    sends = []
-    for chain, register in enumerate(valid):
-        instance, net = change.d_net(register)
-        change.taps[f"send{chain}"] = net
-        sends.append(f"send{chain}")
-    gates = change.gates
-    for pair in range(4):
-        gates.append(Gate(f"send_none{pair}", "NOR2", sends[2 * pair:2 * pair + 2], anchor))
-    gates += [
-        Gate("send_low", "NAND2", ["send_none0", "send_none1"], anchor),
-        Gate("send_high", "NAND2", ["send_none2", "send_none3"], anchor),
-        Gate("send_none", "NOR2", ["send_low", "send_high"], anchor),
-        Gate("sent", "INV", ["request_sent.QN"], anchor),
-        Gate("sent_kept_n", "NAND2", ["sent", same], anchor),
-        Gate("sent_d", "AOI21", ["send_none", "sent_kept_n", forward_n], anchor),
+    # Any request register set, from their QN nets, OR-ed in a tree
+    valid_n = [tap(f"request_valid{chain}_n", inverse(reg(register))) for chain, register in enumerate(valid)]
+    toggled = tap("command_toggled", inverse(bridge.same))
+    flag_gates = [Gate(f"request_pair{pair}", "NAND2", valid_n[2 * pair:2 * pair + 2], anchor) for pair in range(4)]
+    flag_gates += [
+        Gate("request_none_low", "NOR2", ["request_pair0", "request_pair1"], anchor),
+        Gate("request_none_high", "NOR2", ["request_pair2", "request_pair3"], anchor),
+        Gate("request_any", "NAND2", ["request_none_low", "request_none_high"], anchor),
+        Gate("sent_kept", "NOR2", ["request_sent.QN", toggled], anchor),
+        Gate("sent_idle", "NOR2", ["request_any", "sent_kept"], anchor),
+        Gate("sent_d", "NOR2", ["sent_idle", forward_n], anchor),
     ]
 
     # Response gating at the multiplexer's cut
@@ -382,6 +379,7 @@ def spur_canceller(netlist, planner):
         | (bridge.forward & inverse(refused) & ((counted & error) | (inverse(counted) & he))),
     }
     cut = response_cut(netlist, bridge, wanted, gate_word, list(wanted))
+    gates = []
     for position, (net, mode) in enumerate(cut):
         label = f"response_cut{position}"
         change.taps[label] = net
@@ -398,6 +396,11 @@ def spur_canceller(netlist, planner):
             ]
         for index, pin in netlist.loads.get(net, []):
             change.rewires.append((netlist.instances[index][1], pin, f"{label}_gated"))
+
+    # The response gating lies on the longest path of the change, from the
+    # partitions' responses to the 64 data registers' enable, and the reset
+    # pins on the request path, so they take the nearest spares first.
+    change.gates = gates + reset_gates + id_gates + flag_gates
 
     def checks(values):
         results = id_checks(values)

@@ -10,7 +10,7 @@ RELEASED is the released top's synthesis and CHANGED the changed RTL's.
 Each gate output gets a net of its own and the flag a free QN net, as a
 spare would give them. The whole check must pass on the network as built
 and fail with the reset pins left in place, with the response gating left
-out, and with a wrong gate at the flag's D.
+out, and with a NAND2 for the NOR2 at the flag's D.
 """
 
 import sys
@@ -64,8 +64,8 @@ def main():
                    [r for r in rewires if r[2] not in ("request_reset", "request_reset_n")], gates))
     trials.append(("response gating left out", "fails",
                    [r for r in rewires if not r[2].startswith("response_cut")], gates))
-    trials.append(("NOR2 at the flag's D", "fails", rewires,
-                   [clipped.Gate(g.name, "NOR2", g.inputs[:2], g.anchor) if g.name == "sent_d" else g for g in gates]))
+    trials.append(("NAND2 at the flag's D", "fails", rewires,
+                   [clipped.Gate(g.name, "NAND2", g.inputs, g.anchor) if g.name == "sent_d" else g for g in gates]))
     wrong = 0
     for label, expected, change.rewires, change.gates in trials:
         result = verdict(netlist, planner, change)
