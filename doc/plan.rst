@@ -1062,8 +1062,15 @@ section 15.4. The RTL of the change is a patch of the 1.1 sources
 Release 1.2 also carries a change of the bridge (``chain_bridge``) in the
 top of both revisions, as part of the same metal-only change. It drops the
 request and the late response of a chain access that a register reset
-leaves outstanding (section 8), and its RTL is
-eco/clipped/rtl_bridge.patch.
+leaves outstanding (section 8). Its RTL is eco/clipped/rtl_bridge.patch:
+
+- every request is masked with ``forward``, which is 1 while the slave
+  holds a chain command, so a request that waits for its chain is dropped
+  when the slave stops holding the command;
+- ``request_sent`` is set in the cycle after a request register
+  (``cfg_req_valid``) is 1, holds while the command is neither new nor
+  gone, and clears with ``forward`` at 0;
+- a chain response counts only while ``request_sent`` is 1.
 
 Function and netlist taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1125,6 +1132,40 @@ At the top, bit 0 becomes D & ~id_read and bit 1 becomes D | id_read,
 where id_read is a captured read outside the chain windows with
 ``read_addr[3:2]`` = 0.
 
+The bridge change is mapped with the ID change by flow/metal_eco/bridge.py.
+Synthesis merged the request and response logic with the address decode,
+so its edits are found by function in the same way, as listed below.
+
+==============================  ============================================================
+Tap or edit                     Found as
+==============================  ============================================================
+request mask                    the 23 pins at which the synchronized core reset enters
+                                logic that reaches only the D pins of ``cfg_req_valid`` and
+                                ``request_waiting``. They move to core_rst_n & forward (a
+                                NOR2 for the true polarity, a NAND2 for the complement),
+                                which masks every request with forward
+forward, core reset             the nets equal to the bridge's forward term and to
+                                core_rst_n, and their complements
+request registers               QN nets of ``cfg_req_valid[7:0]``, OR-ed by four NAND2, two
+                                NOR2 and a NAND2
+new command                     the net equal to cmd_toggle ^ command_seen
+response cut                    the two nets at which the response multiplexer joins chains
+                                0 to 3 and 4 to 7. Each candidate is gated in simulation
+                                until hold_valid and hold_error take the changed function,
+                                and each is then OR-ed with ~request_sent by a NOR2 and an
+                                inverter
+``request_sent``                the spare flop on the core clock nearest the bridge's
+                                registers, D from three NOR2
+==============================  ============================================================
+
+The request mask reaches into existing logic, so the plan also simulates
+the whole edited netlist with the new gates and compares every register's
+D pin with the synthesis of the changed RTL, on the same random register,
+port and partition output values. At the top of each revision it compares
+914 registers. flow/metal_eco/bridge_probe.py shows the comparison failing
+with the reset pins left in place, with the response gating left out and
+with a NAND2 for the flag's last NOR2 (``make bridge_probe``).
+
 Spares used
 ~~~~~~~~~~~
 
@@ -1134,15 +1175,20 @@ a missing function: AO21 with B on the tie serves as AND2, OAI21 or AOI21
 with both A pins joined as NAND2 or NOR2, AOI21 with B on the tie as
 NAND2, and XNOR2 with B on the tie as an inverter. The partition uses 43
 logic spares and two spare flops of its 210 in the base (44 and two in the
-final), and the top 7 of its 140, in groups 07 and 08 of the north strip.
+final), and the top 23 logic spares and a spare flop of its 140, in groups
+04 to 10 of the north strip. At the top the response gating and the
+request mask take the nearest spares first, because they lie on the
+change's longest paths (from the partitions' responses to the enable of
+the 64 data registers, and from the request registers to ``cfg_req_valid``).
 
-==================  ==============================  =======================  ==================
-Level               Spares (base)                   Farthest load            Left
-==================  ==============================  =======================  ==================
-partition           43 gates, 2 flops (groups 00,   51 um (``fit_q`` to      165 of 210
-                    01, 02, 03, 04, 05, 08, 10, 12) ``clip_d``), base
-top                 7 gates (groups 07, 08)         24 um                    133 of 140
-==================  ==============================  =======================  ==================
+==================  =================================  =======================  ==================
+Level               Spares (base)                      Farthest load            Left
+==================  =================================  =======================  ==================
+partition           43 gates, 2 flops (groups 00,      51 um (``fit_q`` to      165 of 210
+                    01, 02, 03, 04, 05, 08, 10, 12)    ``clip_d``), base
+top                 23 gates, 1 flop (groups 04 to     120 um (the request OR   116 of 140
+                    10)                                tree), base
+==================  =================================  =======================  ==================
 
 The full list with places and distances is written by the plan to
 reports/eco_plan.txt of each changed build; runs/metal_eco.rst keeps it
@@ -1190,10 +1236,10 @@ only, in a scratch session in which every other net is held as special
 wiring with exactly its shapes, patches included (flow/metal_eco/
 hold_route.py), so no other net's wires change. Their new vias to cell
 pins add V1 cuts and M1 enclosures. The nets whose pins change lose their
-old wires, and six tapped nets of the partition had M5 segments, so M5 and
-V4 lose those shapes and take no new ones. The masks that change are
-therefore M1, M2, M3, M4, V1, V2 and V3 at both levels, and, by removal
-only, M5 and V4 in the partition. ``[frozen]`` holds M6 to M9 and V5 to V8
+old wires, and six tapped nets of the partition and one of the top had M5
+segments, so M5 and V4 lose those shapes and take no new ones. The masks
+that change are therefore M1, M2, M3, M4, V1, V2 and V3 at both levels,
+and, by removal only, M5 and V4. ``[frozen]`` holds M6 to M9 and V5 to V8
 at both levels, with the base layers, pins and outline.
 
 The detailed router does not hold its routes to the corner-to-corner
@@ -1221,14 +1267,15 @@ obstruction, since it would stand on that net's own wire.
 The number of nets whose pins change bounds the nets that sign-off may
 find rerouted: a new net for each gate output, and each existing net that
 gains a load (a tap or a spare flop's output) or loses a pin (a tie net,
-the old net of a moved D pin). The plan counts 82 in the base partition
-(43 new, 39 existing), 85 in the final partition (44 new, 41 existing) and
-15 at the top of each revision (7 new, 8 existing). Where the scratch
+the old net of a moved pin). The plan counts 82 in the base partition
+(43 new, 39 existing), 85 in the final partition (44 new, 41 existing), 57
+at the base top (23 new, 34 existing) and 55 at the final top (23 new, 32
+existing). Where the scratch
 route cannot clear a fault against a held net, hold_route.py routes that
 net again with the changed ones and names it, at most 2 held nets a level;
 in the final partition ``net1286`` beside group 01 is one. Each bound is
 the count plus those 2: the sign-off goals hold the changed layouts to 84
-(base partition), 87 (final partition) and 17 (top).
+(base partition), 87 (final partition), 59 (base top) and 57 (final top).
 
 Yosys numbers the registers that have no name of their own in the order in
 which it writes them, so the change's RTL moves the numbers of three

@@ -8,7 +8,7 @@ make src_clipped runs this after it has applied eco/clipped/*.patch to a
 copy of each revision's sources (clipped_designs.py base|final COPY), and
 the files that it writes are committed with it. Paths are moved into the
 copy as for the final revision. The bench runs are the revision's own,
-with the change's tests added to its overrun run.
+with the change's tests added to its overrun and register reset runs.
 """
 
 import json
@@ -25,15 +25,20 @@ SUFFIXES = {"base": "_clipped", "final": "_final_clipped"}
 CLIPPED_TESTS = "clipped"
 CLIPPED_RUN = "+test=overrun"
 
+# Tests of a chain access left outstanding by a register reset, which join
+# the run that starts with the register reset test
+BRIDGE_TESTS = "reg_reset_old_response,reg_reset_old_request"
+BRIDGE_RUN = "+test=reg_reset"
 
-def with_clipped_tests(plusargs):
+
+def with_tests(plusargs, first_test, tests):
     runs = []
     for run in plusargs:
-        if run == CLIPPED_RUN or run.startswith(CLIPPED_RUN + ","):
-            run = f"{run},{CLIPPED_TESTS}"
+        if run == first_test or run.startswith(first_test + ","):
+            run = f"{run},{tests}"
         runs.append(run)
     if runs == list(plusargs):
-        sys.exit(f"clipped_designs.py: no bench run starts with {CLIPPED_RUN}")
+        sys.exit(f"clipped_designs.py: no bench run starts with {first_test}")
     return runs
 
 
@@ -44,7 +49,9 @@ def describe(revision, source):
         design = rewrite(design, source)
         bench = design.get("bench")
         if bench:
-            bench["plusargs"] = with_clipped_tests(FINAL_PLUSARGS if revision == "final" else plusargs)
+            runs = FINAL_PLUSARGS if revision == "final" else plusargs
+            runs = with_tests(runs, CLIPPED_RUN, CLIPPED_TESTS)
+            bench["plusargs"] = with_tests(runs, BRIDGE_RUN, BRIDGE_TESTS)
         text = json.dumps(design, indent=2) + "\n"
         (Path("designs") / f"{level}{SUFFIXES[revision]}.json").write_text(text)
 
