@@ -328,3 +328,197 @@ as caught. The bars of a release bind on the design's own bench, where
 all six still live and keep their reasons in the table of section 5.
 Survivors 3, 19 and 109 (final 3, 20 and 110) live in every case. The
 coverage check was not run with the extra bench in these trials.
+
+7. Chain access outstanding at a register reset
+===============================================
+
+Before release 1.2 the bridge kept a request that was waiting for its
+chain through a register reset, and took any response of the target chain
+as the answer of the access that the slave held. A register reset of the
+minimum length did not clear either, because an entry write to a bank
+that the chain does not visit waits for a gap of 17 cycles or more while
+samples come exactly 16 cycles apart. Its response then answered the
+first read of that chain after the reset, and a read given up at a second
+register reset was later sent to the chain with the next command's
+fields. eco/clipped/rtl_bridge.patch sends a request only while the slave
+holds its command, and counts a response only after the held access's own
+request has gone out (interface specification, section 8.2).
+
+eco/clipped/bench_bridge.patch adds two tests to the top's testbench, and
+applies after eco/clipped/bench.patch. scripts/clipped_designs.py adds
+them to the run that starts with ``test=reg_reset`` in both revisions.
+As with ``clipped``, they run after the other tests of the run, and each
+starts from a reset of both domains. In both, chain 0 is given CONTROL =
+0x00000300, SPUR_ENABLE = 0x000000FF, random weights in bank 1 and a gain
+event to state 1, and then samples exactly 16 cycles apart. Four periods
+later the weight entry of bank 2, spur 5 is committed (high word at chain
+offset 0x0C2C). A register reset of 128 cycles starts 600 cycles after the
+high word's handshake, and a read of CONTROL of chain 0 is posted 4 cycles
+after ``reg_rst_n`` rises. Every output sample of every chain is compared
+with the bench's model.
+
+Each test is made of the checks below. The first three belong to
+``reg_reset_old_response`` and the last two to ``reg_reset_old_request``.
+
+===========================  ================================================  ==================================================
+Check                        Sequence after the CONTROL read is posted         Required
+===========================  ================================================  ==================================================
+old_response_read            One gap of 17 cycles on chain 0, 200 cycles       The read is not answered before the gap, and is
+                             after the read's handshake.                       answered OKAY with 0x00000300 within 128 cycles
+                                                                               of it.
+old_response_later_accesses  Reads of SPUR_ENABLE, STATUS and CONTROL, and     Each read returns its own register, SPUR_ENABLE
+                             SPUR_ENABLE again 20 periods later.               0x000000FF and CONTROL 0x00000300.
+old_response_each_cycle      The same cut-off write 48 times more, with the    Every read returns 0x00000300 OKAY with its
+                             gap after sample S and the read's handshake at    handshake at the planned edge, and the next read
+                             S + k, for k = 0 to 47.                           of SPUR_ENABLE returns 0x000000FF.
+old_request_other_chain      Chain 1 also has CONTROL = 0x00000301 and         The read is not answered before the second reset.
+                             SPUR_ENABLE = 0x000000FF, and samples at 61.44    The chain 1 write is answered OKAY, in no more
+                             Msps. 200 cycles after the read's handshake a     cycles than the same write with the bridge idle.
+                             second register reset of 128 cycles, then a
+                             write of SPUR_ENABLE = 0x00001234 to chain 1
+                             posted 4 cycles after it ends.
+old_request_chain0_kept      One gap of 17 cycles on chain 0, then 20          Chain 0 reads SPUR_ENABLE 0x000000FF and CONTROL
+                             periods of samples.                               0x00000300, and chain 1 reads 0x00001234 and
+                                                                               0x00000301.
+===========================  ================================================  ==================================================
+
+In a scratch copy with a print in the bridge, the old write's response
+reached the bridge 27 - k cycles after the read's handshake in
+``old_response_each_cycle``. The sweep therefore also puts it in the
+cycle in which the bridge takes the read as a new command (k = 26).
+
+7.1 Runs with and without the mend
+----------------------------------
+
+For the runs without the mend, each revision's patched sources were
+copied to a scratch folder and eco/clipped/rtl_bridge.patch was reversed
+in the copy. Its bench was built with Verilator 5.046 (``--binary
+--timing``) in 251 s (base) and 853 s (final) on the loaded machine. The
+runs with the mend used the bench that sign-off built from
+build/clipped (section 7.2). Every run was started from the project's root
+with ``+period_ns=1``. The results are listed below, with the wall time of
+each simulation.
+
+========  ======  =========================================================  =======  ======
+Revision  Mend    Run (``+test=``)                                           Verdict  Wall
+========  ======  =========================================================  =======  ======
+base      no      reg_reset_old_response                                     FAIL     0.42 s
+base      no      reg_reset_old_request                                      FAIL     0.05 s
+base      no      reg_reset,reg_reset_old_response,reg_reset_old_request     FAIL     1.43 s
+base      yes     reg_reset_old_response                                     PASS     0.27 s
+base      yes     reg_reset_old_request                                      PASS     0.02 s
+base      yes     reg_reset,reg_reset_old_response,reg_reset_old_request     PASS     0.77 s
+final     no      reg_reset_old_response                                     FAIL     0.48 s
+final     no      reg_reset_old_request                                      FAIL     0.08 s
+final     no      reg_reset,track_shift,reg_reset_old_response,              FAIL     2.08 s
+                  reg_reset_old_request
+final     yes     reg_reset_old_response                                     PASS     0.28 s
+final     yes     reg_reset_old_request                                      PASS     0.03 s
+final     yes     reg_reset,track_shift,reg_reset_old_response,              PASS     1.15 s
+                  reg_reset_old_request
+========  ======  =========================================================  =======  ======
+
+Without the mend the CONTROL read returned the chain's last read data
+(SPUR_ENABLE, read just before the write), and so did every read of the
+sweep up to k = 26. The read given up at the second reset reached chain 0
+at the gap as the chain 1 write, and chain 0's outputs left the model from
+then on. The other tests of each run passed. The base revision printed
+the following lines, and the final revision the same ones at other edges.
+
+::
+
+    ERROR 51606000 edge 51607:  read 0x1004 accepted at 51375 returned 0x000000ff, model 0x00000300 (or 1 other values)
+    check old_response_read FAILED (2 errors)
+    check old_response_later_accesses passed
+    check old_response_each_cycle FAILED (54 errors)
+    check old_request_other_chain passed
+    ERROR chain 0: sample of edge 65221: output (-125, 456), model (1527, -2898) and 2 other outcomes
+    check old_request_chain0_kept FAILED (21 errors)
+    BENCH FAIL reg_reset: 77 errors in 3 checks
+
+With the mend both revisions printed the following lines. A write to
+another chain took the same 8 cycles as with the bridge idle.
+
+::
+
+    reg_reset_old_response: CONTROL read accepted 6 cycles after reg_rst_n rose, answered 18 cycles after the gap
+    reg_reset_old_request: chain 1 write answered 8 cycles after its handshake, 8 with the bridge idle
+
+``old_response_later_accesses`` also passed without the mend, so no later
+access took a stray response in that sequence. The sweep is what catches
+a response taken in the read's first cycle.
+
+7.2 Sign-off
+------------
+
+``make src_clipped`` rebuilt both copies and the four clipped design
+descriptions, whose ``test=reg_reset`` runs now name the two tests. The
+top's bench was then run by sign-off in both revisions, with four cores.
+The final revision takes ``-D variant=final -D
+description=designs/spur_canceller_final_clipped.json``. The results are
+listed below.
+
+========  ============================  ========================================  =======
+Revision  Checks (``--only``)           Result                                    Wall
+========  ============================  ========================================  =======
+base      design,bench                  PASS, 14 of 14 and 17 of 17 items         141 s
+final     design,bench                  PASS, 14 of 14 and 17 of 17 items         253 s
+base      design,bench,mutants          PASS, all 96.7% (29 of 30), control 95%   520 s
+                                        (19 of 20)
+final     design,bench,mutants          PASS, all 96.7% (29 of 30), control 95%   627 s
+                                        (19 of 20)
+========  ============================  ========================================  =======
+
+The twelve runs took 8.0 s (base) and 9.5 s (final) of simulation
+together. The register reset run took 1.2 s and 1.6 s of it.
+
+7.3 Mutants
+-----------
+
+Each revision's draw held the three mutants of rtl/chain_bridge.v listed
+below (final numbers in parentheses), and none survived. None of them is
+in the lines of the mend. The two survivors of each draw are those of
+section 2 (4 and 97, final 4 and 98).
+
+=========  =======  ===================================================================  ================================
+Mutant     Draw     Change                                                               Verdict
+=========  =======  ===================================================================  ================================
+9          all      line 148, ``u_chain6.u_config.cfg_rsp_valid`` inverted in            caught by test_clock
+                    ``cfg_rsp_valid[chain_index]``
+102        control  line 153, ``core_rst_n`` inverted in ``!core_rst_n``                 caught by test_clock (final: hung)
+                    (``hold_error``)
+108 (109)  control  line 69, ``forward & hold_valid & ~hold_error & ~cmd_write`` stuck    caught by core_reset
+                    at 1 (``entry_read_done``)
+=========  =======  ===================================================================  ================================
+
+Four changes of the mend were therefore applied by hand to a scratch copy
+of the base revision's patched sources, each selected by a plusarg, and
+the two tests were run on each. The bridge is the same file in both
+revisions. The outcomes are listed below.
+
+========================================================  ============================================
+Change                                                    Outcome
+========================================================  ============================================
+request not masked by ``forward``                         caught by ``old_request_chain0_kept``
+response not gated by ``request_sent``                    caught by ``old_response_read`` and
+                                                          ``old_response_each_cycle``
+``request_sent`` kept while ``forward`` is low            caught by ``old_response_each_cycle`` at
+                                                          k = 26 alone
+``request_sent`` not cleared by ``command_new``           survives
+========================================================  ============================================
+
+Only the sweep catches the third change, because the old response meets
+the read's first cycle at k = 26 alone. The fourth change cannot alter
+any output. The
+slave's ``busy`` is low for at least one ``reg_clk`` cycle between two
+commands, so ``forward`` has cleared ``request_sent`` before every new
+command and the ``command_new`` term never decides.
+
+7.4 Not run
+-----------
+
+Gate-level simulation of the two tests was not run, and neither was
+coverage. The partition's sign-off (signoff/spur_chain_clipped.toml),
+whose descriptions carry the same runs, was not run. The extra bench of
+that configuration has no register reset run, so the tests do not enter
+it.
