@@ -1236,7 +1236,7 @@ only, in a scratch session in which every other net is held as special
 wiring with exactly its shapes, patches included (flow/metal_eco/
 hold_route.py), so no other net's wires change. Their new vias to cell
 pins add V1 cuts and M1 enclosures. The nets whose pins change lose their
-old wires, and six tapped nets of the partition and one of the top had M5
+old wires, and six tapped nets of the partition and one of the base top had M5
 segments, so M5 and V4 lose those shapes and take no new ones. The masks
 that change are therefore M1, M2, M3, M4, V1, V2 and V3 at both levels,
 and, by removal only, M5 and V4. ``[frozen]`` holds M6 to M9 and V5 to V8

@@ -182,7 +182,9 @@ signoff_top_final_clipped: $(CLIPPED_TOP_FINAL_BUILD)/6_final.gds $(CLIPPED_TOP_
 # ===========================================================================
 
 # The partition's bench on the patched sources of both revisions, as the
-# landing checks run the released bench
+# landing checks run the released bench, and the top's bench of the base,
+# whose register reset run holds the bridge's tests (the bridge is the same
+# file in both revisions)
 .PHONY: ci_bench_clipped
 ci_bench_clipped: $(CLIPPED_BASE_DESIGNS) $(CLIPPED_FINAL_DESIGNS)
 	@failed=0; \
@@ -190,6 +192,8 @@ ci_bench_clipped: $(CLIPPED_BASE_DESIGNS) $(CLIPPED_FINAL_DESIGNS)
 	    --out build/signoff/ci_chain_clipped || failed=1; \
 	signoff run signoff/spur_chain_clipped.toml $(CLIPPED_CHAIN_FINAL_VARIANT) --only design,bench \
 	    --out build/signoff/ci_chain_final_clipped || failed=1; \
+	signoff run signoff/spur_canceller_clipped.toml --only design,bench \
+	    --out build/signoff/ci_top_clipped || failed=1; \
 	[ $$failed -eq 0 ]
 
 # ===========================================================================

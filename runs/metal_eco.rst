@@ -202,3 +202,68 @@ change stopped. hold_route.py now routes such a held net again with the
 changed ones (commit 885e5ba): on the final partition the second attempt
 routed 86 nets with no fault. The final revision's changed levels come
 from a run of that commit (runs/release_1_2.rst, section 3).
+
+5. Bridge mend at the top
+=========================
+
+The bridge change (specification, sections 8 and 15.5) joined the top's
+change after release 1.2's first runs. It was brought up on the 1.1 top
+databases of a run of commit 8315c99 (clone release_8315c99, 8 threads),
+with the plan, edits and held-wire route run by hand in a scratch folder
+and timed by OpenSTA on the layout's own extracted parasitics with the SS
+and FF Liberty of the kit and the partition (a trial estimate, not
+sign-off).
+
+The first mapping set ``request_sent`` from the send terms (the D nets of
+``cfg_req_valid``) and took spares in the network's order, so the response
+gating, mapped last, went to groups 04 and 05, 80 um west of the bridge.
+Timing at SS against the 1.1 top on the same footing:
+
+===============================  ===============  ===============  ===============
+Endpoint, setup at SS            1.1              first mapping    second mapping
+===============================  ===============  ===============  ===============
+``request_sent`` D               -                -167.8 ps        +347.8 ps
+``hold_rdata`` D (enable)        +152.5 ps        +9.0 ps          +144.6 ps
+``cfg_req_valid`` D              +340.6 ps        +78.6 ps         +121.7 ps
+``request_waiting`` D            +352.1 ps        +201.0 ps        +230.8 ps
+``hold_valid`` D                 +422.0 ps        +206.5 ps        +382.6 ps
+worst of the top                 +27.1 ps         -167.8 ps        +27.2 ps
+===============================  ===============  ===============  ===============
+
+The flag's path ran from the partitions' ready through the send logic and
+an OR tree of seven spares spread over 120 um. The second mapping sets
+the flag from the request registers' QN nets instead, one cycle later and
+still two cycles before the earliest response, and maps the response
+gating and the request mask first, into groups 07 and 08 beside the
+bridge. Its worst hold at FF on the bridge's paths was +19.9 ps
+(``cfg_req_valid``), with the top's worst at +13.5 ps as in 1.1.
+
+The plan's whole check compared 914 registers of each revision with no
+difference. ``make bridge_probe`` runs the network on the released top's
+synthesis and breaks it three ways; each broken network failed the check:
+
+::
+
+    as built                     passes
+    reset pins left in place     fails: bridge: D pins differ from the changed RTL's synthesis: u_chain_bridge.cfg_req_valid[0], ...
+    response gating left out     fails: bridge: D pins differ from the changed RTL's synthesis: u_chain_bridge.hold_error, ...
+    NAND2 at the flag's D        fails: bridge: D pins differ from the changed RTL's synthesis: u_chain_bridge.request_sent
+    bridge_probe: 4 of 4 trials as expected
+
+The held-wire route of the second mapping, as make ran it in the build of
+the 8315c99 run:
+
+::
+
+    base top:   nets whose pins change: 23 new, 34 existing, 57 in all
+                attempt 1, 15 markers on routed nets after the splice
+                attempt 3 kept, 0 markers on routed nets left
+                shapes changed by layer or via: M2 648, M3 761, M4 202, M5 1, VIA12 237, VIA23 1029, VIA34 398, VIA45 2
+    final top:  nets whose pins change: 23 new, 32 existing, 55 in all
+                attempt 5 kept, 1 markers on routed nets left
+                Corner Spacing M3 (203.922, 177.022, 203.94, 177.025) _3345_ eco_clipped_response_cut1_kept_n
+                shapes changed by layer or via: M2 660, M3 772, M4 198, VIA12 249, VIA23 1084, VIA34 393
+
+The base top's M5 and V4 shapes are those of one tapped net, which loses
+them. The final top keeps one corner-to-corner fault on M3 between a held
+net and the second response gate's output, the fault of section 2.
