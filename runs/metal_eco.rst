@@ -261,9 +261,11 @@ the 8315c99 run:
                 shapes changed by layer or via: M2 648, M3 761, M4 202, M5 1, VIA12 237, VIA23 1029, VIA34 398, VIA45 2
     final top:  nets whose pins change: 23 new, 32 existing, 55 in all
                 attempt 5 kept, 1 markers on routed nets left
-                Corner Spacing M3 (203.922, 177.022, 203.94, 177.025) _3345_ eco_clipped_response_cut1_kept_n
+                Corner Spacing M2 (220.96, 168.336, 220.963, 168.354) eco_clipped_request_reset net4003
                 shapes changed by layer or via: M2 660, M3 772, M4 198, VIA12 249, VIA23 1084, VIA34 393
 
 The base top's M5 and V4 shapes are those of one tapped net, which loses
-them. The final top keeps one corner-to-corner fault on M3 between a held
-net and the second response gate's output, the fault of section 2.
+them. The final top keeps one corner-to-corner fault on M2 between a held
+net and the request mask's NAND2 output, of the kind of section 2. It
+stood in the last two routes, the second with an obstruction over it, and
+a marker that its obstruction does not clear ends the search.
