@@ -153,13 +153,13 @@ $(CLIPPED_TOP_FINAL_SYNTH)/1_synth.v: $(CLIPPED_TOP_FINAL_SYNTH)/synth.stamp
 clipped_chain_views = $(1)/6_final.gds $(1)/spur_chain.lef $(foreach corner,$(CHAIN_CORNERS),$(1)/spur_chain_$(corner).lib)
 
 # The final levels' bounds: the nets whose pins change (85 in the partition,
-# 55 at the top) and 2 held nets (specification, section 15.5).
+# 58 at the top) and 2 held nets (specification, section 15.5).
 CLIPPED_CHAIN_FINAL_VARIANT := -D variant=final -D build=$(CLIPPED_CHAIN_FINAL_BUILD) \
 	-D synth=$(CLIPPED_CHAIN_FINAL_SYNTH)/1_synth.v -D description=designs/spur_chain_final_clipped.json \
 	-D source=$(CLIPPED_FINAL_SRC) -D start=$(FINAL_CHAIN_BUILD)/6_final.odb -D nets_rerouted_max=87
 CLIPPED_TOP_FINAL_VARIANT   := -D variant=final -D build=$(CLIPPED_TOP_FINAL_BUILD) \
 	-D synth=$(CLIPPED_TOP_FINAL_SYNTH)/1_synth.v -D description=designs/spur_canceller_final_clipped.json \
-	-D chain=$(CLIPPED_CHAIN_FINAL_BUILD) -D start=$(FINAL_TOP_BUILD)/6_final.odb -D nets_rerouted_max=57
+	-D chain=$(CLIPPED_CHAIN_FINAL_BUILD) -D start=$(FINAL_TOP_BUILD)/6_final.odb -D nets_rerouted_max=60
 
 .PHONY: signoff_chain_clipped signoff_top_clipped signoff_chain_final_clipped signoff_top_final_clipped
 

@@ -25,9 +25,9 @@ synth             = "build/spur_canceller_clipped_synth/1_synth.v"
 description       = "designs/spur_canceller_clipped.json"
 chain             = "build/spur_chain_clipped"
 start             = "build/spur_canceller/6_final.odb"
-# the plan's 57 nets whose pins change, and the 2 held nets that the
+# the plan's 60 nets whose pins change, and the 2 held nets that the
 # held-wire route may route again (specification, section 15.5)
-nets_rerouted_max = "59"
+nets_rerouted_max = "62"
 
 # The netlist for equivalence is the patched RTL's own synthesis (make
 # synth_clipped), not the released one.

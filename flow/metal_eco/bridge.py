@@ -12,8 +12,9 @@ chain response only once the held command's request has gone out:
 
 - request & forward: the request cone reads the synchronized core reset
   at a few pins. Each pin whose fan-out reaches only the D pins of
-  cfg_req_valid and request_waiting moves to core_rst_n & forward, which
-  is the same as masking the request with forward.
+  cfg_req_valid and request_waiting moves to core_rst_n & forward, from a
+  gate for each reset net, which is the same as masking the request with
+  forward.
 - request_sent: a spare flop on the core clock, D = forward &
   ((request_sent & ~command_new) | any cfg_req_valid), from the request
   registers' outputs.
@@ -40,6 +41,7 @@ Flop = clipped.Flop
 
 BRIDGE = "u_chain_bridge"
 CHAINS = 8
+RESET_SPAN = 45.0               # um in x of the reset pins that one gate drives
 
 
 def inverse(value):
@@ -321,16 +323,34 @@ def spur_canceller(netlist, planner):
     reset_pins = request_reset_pins(netlist, bridge, targets)
     if not reset_pins:
         raise SystemExit("bridge: no reset pin reaches only the request registers")
-    planner.report.append(f"request cone: {len(reset_pins)} reset pins move to core_rst_n & forward")
-    polarities = {polarity for _, _, polarity in reset_pins}
-    reset_gates = []
-    if "+" in polarities:
+    # The pins spread over the bridge's 90 um, so they are split by polarity
+    # into runs at most RESET_SPAN apart in x, each with a gate of its own: a
+    # single spare driving all of them put 23 pins over the slew limit.
+    groups = []
+    for polarity in "+-":
+        run = []
+        for instance, pin in sorted(((i, p) for i, p, q in reset_pins if q == polarity),
+                                    key=lambda load: planner.place_of_instance(load[0])[0]):
+            x = planner.place_of_instance(instance)[0]
+            if run and x - planner.place_of_instance(run[0][0])[0] > RESET_SPAN:
+                groups.append((polarity, run))
+                run = []
+            run.append((instance, pin))
+        if run:
+            groups.append((polarity, run))
+    planner.report.append(f"request cone: {len(reset_pins)} reset pins in {len(groups)} runs "
+                          f"move to core_rst_n & forward")
+    if any(polarity == "+" for polarity, _ in groups):
         reset_n_n = tap("core_reset", inverse(bridge.reset_n))
-        reset_gates.append(Gate("request_reset_n", "NOR2", [reset_n_n, forward_n], anchor))
-    if "-" in polarities:
-        reset_gates.append(Gate("request_reset", "NAND2", [reset_n, forward], anchor))
-    for instance, pin, polarity in reset_pins:
-        change.rewires.append((instance, pin, "request_reset_n" if polarity == "+" else "request_reset"))
+    reset_gates = []
+    for index, (polarity, loads) in enumerate(groups):
+        here = clipped.mean([planner.place_of_instance(instance) for instance, _ in loads])
+        name = f"request_reset{index}"
+        if polarity == "+":
+            reset_gates.append(Gate(name, "NOR2", [reset_n_n, forward_n], here, 3))
+        else:
+            reset_gates.append(Gate(name, "NAND2", [reset_n, forward], here, 3))
+        change.rewires += [(instance, pin, name) for instance, pin in loads]
 
     # request_sent on the core clock, nearest the bridge's registers
     core_root = clock_root(netlist, pins[netlist.registers[f"{BRIDGE}.hold_valid"][0]]["CLK"])
@@ -399,7 +419,8 @@ def spur_canceller(netlist, planner):
 
     # The response gating lies on the longest path of the change, from the
     # partitions' responses to the 64 data registers' enable, and the reset
-    # pins on the request path, so they take the nearest spares first.
+    # pins on the request path, so they take the nearest spares first. The
+    # ID change and the flag's OR tree follow.
     change.gates = gates + reset_gates + id_gates + flag_gates
 
     def checks(values):

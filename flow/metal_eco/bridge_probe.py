@@ -61,7 +61,7 @@ def main():
 
     trials = [("as built", "passes", rewires, gates)]
     trials.append(("reset pins left in place", "fails",
-                   [r for r in rewires if r[2] not in ("request_reset", "request_reset_n")], gates))
+                   [r for r in rewires if not r[2].startswith("request_reset")], gates))
     trials.append(("response gating left out", "fails",
                    [r for r in rewires if not r[2].startswith("response_cut")], gates))
     trials.append(("NAND2 at the flag's D", "fails", rewires,
