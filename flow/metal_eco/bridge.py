@@ -312,7 +312,10 @@ def spur_canceller(netlist, planner):
         return change.literal(label, value, anchor)
 
     forward = tap("forward", bridge.forward)
-    forward_n = tap("forward_n", inverse(bridge.forward))
+    # The complement of forward that the netlist has drives the bridge's own
+    # logic, and the new loads took its slew past the limit in a trial, so
+    # the change inverts forward with a spare of its own.
+    forward_n = "forward_n"
     reset_n = tap("core_reset_n", bridge.reset_n)
 
     # Request & forward: the reset pins of the request cone
@@ -421,7 +424,7 @@ def spur_canceller(netlist, planner):
     # partitions' responses to the 64 data registers' enable, and the reset
     # pins on the request path, so they take the nearest spares first. The
     # ID change and the flag's OR tree follow.
-    change.gates = gates + reset_gates + id_gates + flag_gates
+    change.gates = gates + [Gate(forward_n, "INV", [forward], anchor)] + reset_gates + id_gates + flag_gates
 
     def checks(values):
         results = id_checks(values)
