@@ -1141,11 +1141,16 @@ Tap or edit                     Found as
 ==============================  ============================================================
 request mask                    the 23 pins at which the synchronized core reset enters
                                 logic that reaches only the D pins of ``cfg_req_valid`` and
-                                ``request_waiting``. They move to core_rst_n & forward (a
-                                NOR2 for the true polarity, a NAND2 for the complement),
-                                which masks every request with forward
+                                ``request_waiting``. They move to core_rst_n & forward,
+                                which masks every request with forward. The pins are split
+                                by polarity into runs at most 45 um apart in x, four in
+                                all, each driven by its own NOR2 (true polarity) or NAND2
+                                (complement)
 forward, core reset             the nets equal to the bridge's forward term and to
-                                core_rst_n, and their complements
+                                core_rst_n, and core_rst_n's complement. The complement of
+                                forward comes from a spare inverter, because the netlist's
+                                own drives the bridge's logic and the new loads would take
+                                its slew past the limit
 request registers               QN nets of ``cfg_req_valid[7:0]``, OR-ed by four NAND2, two
                                 NOR2 and a NAND2
 new command                     the net equal to cmd_toggle ^ command_seen
@@ -1175,8 +1180,8 @@ a missing function: AO21 with B on the tie serves as AND2, OAI21 or AOI21
 with both A pins joined as NAND2 or NOR2, AOI21 with B on the tie as
 NAND2, and XNOR2 with B on the tie as an inverter. The partition uses 43
 logic spares and two spare flops of its 210 in the base (44 and two in the
-final), and the top 23 logic spares and a spare flop of its 140, in groups
-04 to 10 of the north strip. At the top the response gating and the
+final), and the top 26 logic spares and a spare flop of its 140, in groups
+03 to 10 of the north strip. At the top the response gating and the
 request mask take the nearest spares first, because they lie on the
 change's longest paths (from the partitions' responses to the enable of
 the 64 data registers, and from the request registers to ``cfg_req_valid``).
@@ -1186,7 +1191,7 @@ Level               Spares (base)                      Farthest load            
 ==================  =================================  =======================  ==================
 partition           43 gates, 2 flops (groups 00,      51 um (``fit_q`` to      165 of 210
                     01, 02, 03, 04, 05, 08, 10, 12)    ``clip_d``), base
-top                 23 gates, 1 flop (groups 04 to     120 um (the request OR   116 of 140
+top                 26 gates, 1 flop (groups 03 to     120 um (the request OR   113 of 140
                     10)                                tree), base
 ==================  =================================  =======================  ==================
 
@@ -1268,14 +1273,14 @@ The number of nets whose pins change bounds the nets that sign-off may
 find rerouted: a new net for each gate output, and each existing net that
 gains a load (a tap or a spare flop's output) or loses a pin (a tie net,
 the old net of a moved pin). The plan counts 82 in the base partition
-(43 new, 39 existing), 85 in the final partition (44 new, 41 existing), 57
-at the base top (23 new, 34 existing) and 55 at the final top (23 new, 32
+(43 new, 39 existing), 85 in the final partition (44 new, 41 existing), 60
+at the base top (26 new, 34 existing) and 58 at the final top (26 new, 32
 existing). Where the scratch
 route cannot clear a fault against a held net, hold_route.py routes that
 net again with the changed ones and names it, at most 2 held nets a level;
 in the final partition ``net1286`` beside group 01 is one. Each bound is
 the count plus those 2: the sign-off goals hold the changed layouts to 84
-(base partition), 87 (final partition), 59 (base top) and 57 (final top).
+(base partition), 87 (final partition), 62 (base top) and 60 (final top).
 
 Yosys numbers the registers that have no name of their own in the order in
 which it writes them, so the change's RTL moves the numbers of three

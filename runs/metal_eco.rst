@@ -208,11 +208,12 @@ from a run of that commit (runs/release_1_2.rst, section 3).
 
 The bridge change (specification, sections 8 and 15.5) joined the top's
 change after release 1.2's first runs. It was brought up on the 1.1 top
-databases of a run of commit 8315c99 (clone release_8315c99, 8 threads),
-with the plan, edits and held-wire route run by hand in a scratch folder
-and timed by OpenSTA on the layout's own extracted parasitics with the SS
-and FF Liberty of the kit and the partition (a trial estimate, not
-sign-off).
+databases of a run of commit 8315c99 (clone release_8315c99, 8 threads).
+The first two mappings were planned, edited and routed by hand in a
+scratch folder and timed by OpenSTA on the layout's own extracted
+parasitics with the SS and FF Liberty of the kit and the partition (a
+trial estimate, not sign-off); the later ones were made by make in the
+clone's build.
 
 The first mapping set ``request_sent`` from the send terms (the D nets of
 ``cfg_req_valid``) and took spares in the network's order, so the response
@@ -238,9 +239,27 @@ gating and the request mask first, into groups 07 and 08 beside the
 bridge. Its worst hold at FF on the bridge's paths was +19.9 ps
 (``cfg_req_valid``), with the top's worst at +13.5 ps as in 1.1.
 
+A sign-off run of that mapping (commit 4ff1963, stopped after the flat
+timing) failed flat timing on slew alone: the request mask's two spares,
+a NOR2 and a NAND2, each drove about a dozen reset pins spread over 90 um.
+
+::
+
+    slew_violations              23
+    slew_worst                   _5396_/A 406.39 ps against 320.00
+
+Commit dd51fc1 splits the 23 pins by polarity into runs at most 45 um
+apart in x, four gates in all. A check of its layout (OpenSTA at SS with
+``set_max_transition 320``) then found nine pins 2 to 18 ps over the limit,
+all on the netlist's complement of forward, which the change had loaded
+with three new inputs as far as 110 um away. Commit c020250 inverts
+forward with a spare of its own, and the same check found no pin over the
+limit in either top (worst new pin 246 ps, base).
+
 The plan's whole check compared 914 registers of each revision with no
-difference. ``make bridge_probe`` runs the network on the released top's
-synthesis and breaks it three ways; each broken network failed the check:
+difference at every mapping. ``make bridge_probe`` runs the network on the
+released top's synthesis and breaks it three ways; each broken network
+failed the check:
 
 ::
 
@@ -250,22 +269,24 @@ synthesis and breaks it three ways; each broken network failed the check:
     NAND2 at the flag's D        fails: bridge: D pins differ from the changed RTL's synthesis: u_chain_bridge.request_sent
     bridge_probe: 4 of 4 trials as expected
 
-The held-wire route of the second mapping, as make ran it in the build of
-the 8315c99 run:
+The change of commit c020250, as make ran it in the build of the 8315c99
+run:
 
 ::
 
-    base top:   nets whose pins change: 23 new, 34 existing, 57 in all
-                attempt 1, 15 markers on routed nets after the splice
-                attempt 3 kept, 0 markers on routed nets left
-                shapes changed by layer or via: M2 648, M3 761, M4 202, M5 1, VIA12 237, VIA23 1029, VIA34 398, VIA45 2
-    final top:  nets whose pins change: 23 new, 32 existing, 55 in all
-                attempt 5 kept, 1 markers on routed nets left
-                Corner Spacing M2 (220.96, 168.336, 220.963, 168.354) eco_clipped_request_reset net4003
-                shapes changed by layer or via: M2 660, M3 772, M4 198, VIA12 249, VIA23 1084, VIA34 393
+    base top:   spares used 27, left 113
+                nets whose pins change: 26 new, 34 existing, 60 in all
+                attempt 5 kept, 0 markers on routed nets left
+                shapes changed by layer or via: M2 639, M3 756, M4 209, M5 1, VIA12 256, VIA23 1014, VIA34 406, VIA45 2
+    final top:  spares used 27, left 113
+                nets whose pins change: 26 new, 32 existing, 58 in all
+                attempt 4 kept, 1 markers on routed nets left
+                Corner Spacing M2 (220.96, 168.336, 220.963, 168.354) eco_clipped_request_reset1 net4003
+                shapes changed by layer or via: M2 619, M3 697, M4 175, VIA12 260, VIA23 978, VIA34 346
 
 The base top's M5 and V4 shapes are those of one tapped net, which loses
-them. The final top keeps one corner-to-corner fault on M2 between a held
-net and the request mask's NAND2 output, of the kind of section 2. It
-stood in the last two routes, the second with an obstruction over it, and
-a marker that its obstruction does not clear ends the search.
+them. The final top keeps one corner-to-corner fault on M2 between a
+request mask gate's output, at a reset pin, and a held net, of the kind
+of section 2. Every mapping since the second left it at the same place.
+It stood in the last two routes, the second with an obstruction over it,
+and a marker that its obstruction does not clear ends the search.
