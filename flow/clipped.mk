@@ -211,10 +211,10 @@ clock_skew_$(1):
 	@mkdir -p build/clock_skew
 	SKEW_LIBS="$$(call ECO_PATHS_LIBS,$(3),SS)" SKEW_ODB=$(2)/6_final.odb SKEW_SPEF=$(3)/parasitics/SS.spef \
 	    SKEW_SDC=constraints/spur_canceller_func.sdc SKEW_CORNER=SS SKEW_REPORT=build/clock_skew/$(1)_ss.txt \
-	    sta -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ss.log
+	    openroad -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ss.log
 	SKEW_LIBS="$$(call ECO_PATHS_LIBS,$(3),FF)" SKEW_ODB=$(2)/6_final.odb SKEW_SPEF=$(3)/parasitics/FF.spef \
 	    SKEW_SDC=constraints/spur_canceller_func.sdc SKEW_CORNER=FF SKEW_REPORT=build/clock_skew/$(1)_ff.txt \
-	    sta -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ff.log
+	    openroad -no_init -no_splash -threads 4 -exit scripts/clock_skew.tcl > build/clock_skew/$(1)_ff.log
 	cat build/clock_skew/$(1)_ss.txt build/clock_skew/$(1)_ff.txt | awk ' \
 	    NF < 6 { print "clock_skew: unread line: " $$$$0; bad = 1; next } \
 	    { key = $$$$2 ">" $$$$3 ":" $$$$4; if (!(key in worst) || $$$$5 < worst[key]) worst[key] = $$$$5; print } \
