@@ -33,6 +33,30 @@ the block's pins, because the two domains are timed as one synchronous
 pair. The port budgets are those of the specification, section 12
 (Timing budgets), and count from the block's mean register clock arrival.
 
+The block's sign-off takes the rising edges of ``reg_clk`` and
+``core_clk`` at its pins as coincident (``reg_clk`` is a generated clock
+on its own port with no source latency), and the hand-off Liberty shows
+only port arcs, so the chip's timing never sees the paths between the two
+domains inside the block. The chip must therefore hold the skew between
+the two pins within the figures below. They are derived, not checked by
+sign-off: each is the worst slack at SS and FF, with the constraints'
+uncertainty and derates, of the paths between the two domains in the
+release 1.2 layouts (run of commit 8425fad, ``make clock_skew_clipped``
+and ``make clock_skew_final_clipped``). A late ``reg_clk`` takes the
+setup slack from ``reg_clk`` to ``core_clk`` and the hold slack from
+``core_clk`` to ``reg_clk``, and an early one the other two.
+
+=================================  ==============  ==============
+``reg_clk`` against ``core_clk``   Base            Final
+=================================  ==============  ==============
+may arrive later by up to          14.5 ps         12.7 ps
+may arrive earlier by up to        24.2 ps         19.3 ps
+=================================  ==============  ==============
+
+Both limits are hold at FF: the late one into the bridge's read latch
+(``core_clk`` to ``reg_clk``), the early one into its request data
+registers (``reg_clk`` to ``core_clk``).
+
 2. Pins
 =======
 

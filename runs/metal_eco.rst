@@ -180,7 +180,7 @@ static IR drop                   0.41%            0.41%            1.30%        
 masks changed                    -                M1 to M4, V1 to  -                M1 to M4, V1 to
                                                   V3; M5, V4 by                     V3
                                                   removal
-change script, to 6_1_fill      -                5 min            -                1 min
+change script, to 6_1_fill       -                5 min            -                1 min
 and to GDS                       -                7 min            -                3 min
 ===============================  ===============  ===============  ===============  ===============
 

@@ -39,15 +39,15 @@ spur_canceller_clipped-base,core_area_um2,71287.1
 spur_canceller_clipped-base,die_area_um2,75938.9
 spur_canceller_clipped-base,excepted_endpoints,8
 spur_canceller_clipped-base,exceptions,8
-spur_canceller_clipped-base,hold_slack_ns,0.013664
+spur_canceller_clipped-base,hold_slack_ns,0.013603
 spur_canceller_clipped-base,max_delays_ns,1
-spur_canceller_clipped-base,nets_rerouted_over,0
+spur_canceller_clipped-base,nets_rerouted_over,-2
 spur_canceller_clipped-base,period_ns,1
-spur_canceller_clipped-base,power_mw,118.997
-spur_canceller_clipped-base,setup_slack_ns,0.027192
-spur_canceller_clipped-base,synth_cells,4233
-spur_canceller_clipped-base,timed_endpoints,6330
-spur_canceller_clipped-base,wire_length_um,113370
+spur_canceller_clipped-base,power_mw,118.999
+spur_canceller_clipped-base,setup_slack_ns,0.026989
+spur_canceller_clipped-base,synth_cells,4261
+spur_canceller_clipped-base,timed_endpoints,6332
+spur_canceller_clipped-base,wire_length_um,114652
 spur_canceller_clipped-final,bench_chain_msps,61.44
 spur_canceller_clipped-final,bench_latency_cycles,4
 spur_canceller_clipped-final,bench_suppression_factor,166.7
@@ -56,15 +56,15 @@ spur_canceller_clipped-final,core_area_um2,71287.1
 spur_canceller_clipped-final,die_area_um2,75938.9
 spur_canceller_clipped-final,excepted_endpoints,8
 spur_canceller_clipped-final,exceptions,8
-spur_canceller_clipped-final,hold_slack_ns,0.011893
+spur_canceller_clipped-final,hold_slack_ns,0.008783
 spur_canceller_clipped-final,max_delays_ns,1
-spur_canceller_clipped-final,nets_rerouted_over,0
+spur_canceller_clipped-final,nets_rerouted_over,-2
 spur_canceller_clipped-final,period_ns,1
-spur_canceller_clipped-final,power_mw,124.869
-spur_canceller_clipped-final,setup_slack_ns,0.023295
-spur_canceller_clipped-final,synth_cells,4233
-spur_canceller_clipped-final,timed_endpoints,6330
-spur_canceller_clipped-final,wire_length_um,111448
+spur_canceller_clipped-final,power_mw,124.87
+spur_canceller_clipped-final,setup_slack_ns,0.023263
+spur_canceller_clipped-final,synth_cells,4261
+spur_canceller_clipped-final,timed_endpoints,6332
+spur_canceller_clipped-final,wire_length_um,112751
 spur_chain-base,bench_chain_msps,61.44
 spur_chain-base,bench_latency_cycles,4
 spur_chain-base,bench_suppression_factor,166.7
@@ -103,14 +103,14 @@ spur_chain_clipped-base,core_area_um2,5965.2
 spur_chain_clipped-base,die_area_um2,5986.43
 spur_chain_clipped-base,excepted_endpoints,0
 spur_chain_clipped-base,exceptions,2
-spur_chain_clipped-base,hold_slack_ns,0.003556
-spur_chain_clipped-base,nets_rerouted_over,0
+spur_chain_clipped-base,hold_slack_ns,0.003554
+spur_chain_clipped-base,nets_rerouted_over,-2
 spur_chain_clipped-base,period_ns,1
-spur_chain_clipped-base,power_mw,14.454
-spur_chain_clipped-base,setup_slack_ns,0.068926
+spur_chain_clipped-base,power_mw,14.4541
+spur_chain_clipped-base,setup_slack_ns,0.068915
 spur_chain_clipped-base,synth_cells,19681
 spur_chain_clipped-base,timed_endpoints,9362
-spur_chain_clipped-base,wire_length_um,93604.1
+spur_chain_clipped-base,wire_length_um,93605.9
 spur_chain_clipped-final,bench_chain_msps,61.44
 spur_chain_clipped-final,bench_latency_cycles,4
 spur_chain_clipped-final,bench_suppression_factor,166.7
@@ -119,11 +119,11 @@ spur_chain_clipped-final,core_area_um2,5965.2
 spur_chain_clipped-final,die_area_um2,5986.43
 spur_chain_clipped-final,excepted_endpoints,0
 spur_chain_clipped-final,exceptions,2
-spur_chain_clipped-final,hold_slack_ns,0.006612
-spur_chain_clipped-final,nets_rerouted_over,0
+spur_chain_clipped-final,hold_slack_ns,0.006614
+spur_chain_clipped-final,nets_rerouted_over,-1
 spur_chain_clipped-final,period_ns,1
 spur_chain_clipped-final,power_mw,15.1834
-spur_chain_clipped-final,setup_slack_ns,0.055812
+spur_chain_clipped-final,setup_slack_ns,0.055813
 spur_chain_clipped-final,synth_cells,20784
 spur_chain_clipped-final,timed_endpoints,10294
-spur_chain_clipped-final,wire_length_um,96058.8
+spur_chain_clipped-final,wire_length_um,96059
