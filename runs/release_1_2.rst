@@ -98,7 +98,7 @@ flat timing: setup SS, hold FF          +23.8 ps, +8.8 ps, 0 slew pins, pass    
 clock spread, flop means (17 ps)        6.8 ps SS, 7.2 ps FF                     9.4 ps SS, 8.7 ps FF
 SLVT share, partition and top           14.46%, 7.75%                            13.23%, 7.99%
 scan shift, four-state, floorplans      pass                                     pass, and the final against the base
-spare check                             0 failed; every partition cell within   0 failed
+spare check                             0 failed; every partition cell within    0 failed
                                         18.02 um of a group centre
 ======================================  =======================================  =======================================
 
@@ -175,3 +175,102 @@ rerouted against the goal of 87 and 15 against 17.
 
 ``make handoff`` of this clone was left out of the record: the base
 revision's change had failed.
+
+3. Run of commit 8425fad, with the bridge mend
+==============================================
+
+Commit 8425fad adds the bridge mend to the top's change (specification,
+sections 8 and 15.5; runs/metal_eco.rst, section 5). It was signed off in
+the build of a run of commit 8315c99 (clone release_8315c99, build/ empty
+at its start, every flow at 8 threads), whose make had built both
+revisions' 1.1 layouts, the partitions' changes and their views before it
+was stopped; the later commits leave those inputs as they were, so make
+kept them. ``make eco_top eco_top_final`` at commit c020250 made both
+tops' changes, and ``make signoff SIGNOFF_RECORD=--record`` at 8425fad
+then redid the patched sources, the changed RTL's synthesis and every
+sign-off step in 3,500 s (58 min) and exited 2. It is not a release run
+from a clean clone.
+
+::
+
+    Sign-off summary, commit 8425fadda35617fc352c6f0dc7bd96fae2620d05, 58 min
+
+    revision      step                 result     time  detail
+    clipped_base  spur_chain           FAIL     19 min  SIGNOFF OPEN (spur_chain_clipped-base, exit 0)
+    clipped_base  spur_canceller       FAIL     25 min  SIGNOFF OPEN (spur_canceller_clipped-base, exit 0)
+    clipped_final spur_chain           FAIL     23 min  SIGNOFF OPEN (spur_chain_clipped-final, exit 0)
+    clipped_final spur_canceller       FAIL     28 min  SIGNOFF FAIL (spur_canceller_clipped-final, exit 1)
+    (every other step, 23 in all, PASS)
+
+    signoff: 27 steps, 4 failed
+
+The levels' open and failed items:
+
+::
+
+    base partition   OPEN routing  rules/Corner_Spacing/M2: 6, M3: 4
+                     OPEN drc      rule/M2.S.6: 3, rule/M3.S.6: 2
+    base top         OPEN drc      rule/M2.S.6: 10, rule/M3.S.6: 4 (in the placed partitions)
+                     OPEN levels   the partition's run is OPEN
+    final partition  OPEN routing  rules/Corner_Spacing/M2: 3, M3: 2
+    final top        OPEN routing  rules/Corner_Spacing/M2: 1 (eco_clipped_request_reset1 and net4003)
+                     FAIL drc      rule/M2.S.6: 1 at (220.96, 168.34), the same fault, with no pending row
+                     OPEN levels   the partition's run is OPEN
+
+The kit's deck found the final top's own corner fault, for which the
+commit carried a routing row only. Commit 4312e12 adds its DRC row, and
+the final top's sign-off was run again alone on the same layout at that
+commit: ``signoff run --record`` with the final variant, 1,097 s, SIGNOFF
+OPEN (26 passed; open routing, drc and levels), with the same figures.
+
+==============================================  ===================  ===================  ===================  ===================
+Figure (run of 8425fad)                         Base partition       Base top             Final partition      Final top
+==============================================  ===================  ===================  ===================  ===================
+setup, func SS                                  +68.9 ps             +27.0 ps             +55.8 ps             +23.3 ps
+hold, FF                                        +5.7 ps              +13.6 ps             +6.6 ps              +8.8 ps
+static IR drop                                  0.41%                1.31%                0.72%                1.37%
+cells added, removed, moved, resized            0, 0, 0, 0           0, 0, 0, 0           0, 0, 0, 0           0, 0, 0, 0
+nets rerouted (goal)                            82 (84)              60 (62)              86 (87)              58 (60)
+spares used, left                               45, 165              27, 113              46, 164              27, 113
+mutants, all and control                        93.3%, 95.0%         96.7%, 95.0%         93.3%, 95.0%         96.7%, 95.0%
+equiv, rtl, bench, gatesim, coverage            pass                 pass                 pass                 pass
+lvs, frozen, goals                              pass                 pass                 pass                 pass
+==============================================  ===================  ===================  ===================  ===================
+
+======================================  =======================================  =======================================
+Own check (run of 8425fad)              Base                                     Final
+======================================  =======================================  =======================================
+flat timing: setup SS, hold FF          +23.7 ps, +8.8 ps, 0 slew pins, pass     +18.4 ps, +5.6 ps, 0 slew pins, pass
+clock spread, flop means (17 ps)        6.9 ps SS, 7.2 ps FF                     9.4 ps SS, 8.7 ps FF
+SLVT share, partition and top           14.46%, 7.75%                            13.23%, 7.99%
+scan shift, four-state, floorplans      pass                                     pass, and the final against the base
+spare check                             0 failed                                 0 failed
+======================================  =======================================  =======================================
+
+The spare check reports the reach that the spares left still give: every
+function of the mix within 75.24 um of every partition cell and 108.65 um
+of every top cell in the base (64.90 um and 108.74 um in the final). The
+top's change takes 27 of the 40 spares of the north strip's groups 03 to
+10, so that reach at the top grows from 37.6 um in the release run of
+60aba7f to 108.7 um.
+
+The paths through the top's spares, from ``make eco_paths_top`` and
+``eco_paths_top_final`` on this run's parasitics: setup at SS at least
++171.6 ps (base) and +129.9 ps (final), both at ``cfg_req_valid`` through
+the request mask, and hold at FF at least +63.6 ps and +62.4 ps, both on
+the ID path to ``s_axi_rdata[1]``. The skew that the tops tolerate
+between ``reg_clk`` and ``core_clk`` (integration notes, section 1), from
+``make clock_skew_clipped`` and ``clock_skew_final_clipped``:
+
+::
+
+    base:  reg_clk may arrive up to 14.5 ps later and 24.2 ps earlier than core_clk
+    final: reg_clk may arrive up to 12.7 ps later and 19.3 ps earlier than core_clk
+
+Against the release run of 60aba7f, the partitions' figures are the same
+except the corner faults (37 to 10 in the base, 46 to 5 in the final, by
+the corner-fault route of commits d7090df and 292fc4c), and the base top
+moves from +27.2 to +27.0 ps setup and +13.7 to +13.6 ps hold. The final
+top's hold at FF moves from +11.9 to +8.8 ps and its setup stays at
++23.3 ps; the paths through its spares keep at least +62.4 ps of hold.
+``--record`` wrote the four levels' figures to runs/signoff.csv.

@@ -21,81 +21,107 @@ run of commit 33c4e0d; M2 and M4 to M7 hidden).
 
 ## Release 1.2
 
-Release 1.2 adds STATUS.CLIPPED, a sticky per-chain bit set when a
-period's residual saturates in I or Q, and moves ID to 0x53504302 (the
-register map's version 0x02), in both revisions, as metal-only changes of
-the 1.1 layouts (specification, section 15.5; interface specification,
-sections 5.3 and 6.2). The RTL, bench and model of the change are patches
-in eco/clipped/, which make applies to copies; the 1.1 sources stay as
-released and `make signoff_1_1` still builds and signs off the 1.1
-layouts.
+Release 1.2 makes three changes in both revisions, as metal-only changes
+of the 1.1 layouts (specification, sections 8 and 15.5; interface
+specification, sections 5.3, 6.2 and 8.2):
 
-The change uses 45 of the partition's 210 spares (46 in the final) and 7
-of the top's 140. No cell is added, removed, moved or resized; the masks
-that change are M1 to M4 and V1 to V3, with M5 and V4 losing segments in
-the partition, and M6 to M9 with their vias stay as released. Each tap is
-found by what it computes over register and port names, and the changed
-nets are routed with every other net's wires held (flow/metal_eco/,
-runs/metal_eco.rst, with the picture of the partition's changed nets in
-runs/spur_chain_metal_eco.png).
+- STATUS.CLIPPED, a sticky per-chain bit set when a period's residual
+  saturates in I or Q;
+- ID moves to 0x53504302 (the register map's version 0x02);
+- the bridge mend: after a register reset, a chain access that was
+  outstanding can neither answer a later access nor be sent with a later
+  command's fields. The bridge sends a chain request only while the slave
+  holds its command, and counts a chain response only once the held
+  access's own request has gone out, so the first access to that chain
+  waits until the old access has finished.
 
-The release run cloned commit 60aba7f (flow of commit 885e5ba) with
-build/ empty, ran `make signoff SIGNOFF_RECORD=--record` in 169 minutes
-for both revisions, then `make handoff`, which built both changed hand-off
-sets in 246 s (runs/release_1_2.rst).
+The RTL, bench and model of the changes are patches in eco/clipped/, which
+make applies to copies; the 1.1 sources stay as released and `make
+signoff_1_1` still builds and signs off the 1.1 layouts. The bench's
+register reset run holds two tests of the mend, `reg_reset_old_response`
+and `reg_reset_old_request`, which fail without it and pass with it in
+both revisions (runs/bench.rst, section 7).
+
+The change uses 45 of the partition's 210 spares (46 in the final) and 27
+of the top's 140 (7 for the ID, 19 gates and a flop for the bridge). No
+cell is added, removed, moved or resized; the masks that change are M1 to
+M4 and V1 to V3, with M5 and V4 losing segments in the partition and in
+the base top, and M6 to M9 with their vias stay as released. Each tap is
+found by what it computes over register and port names, the top's whole
+edited netlist is compared with the changed RTL's synthesis register by
+register, and the changed nets are routed with every other net's wires
+held (flow/metal_eco/, runs/metal_eco.rst, with the picture of the
+partition's changed nets in runs/spur_chain_metal_eco.png).
+
+The figures below come from `make signoff SIGNOFF_RECORD=--record` of
+commit 8425fad, run in the build of a run of commit 8315c99 (clone
+release_8315c99, started with build/ empty, every flow at 8 threads). That
+build held the 1.1 layouts and the partitions' changes, which the later
+commits leave as they were; make redid the patched sources, the changed
+RTL's synthesis, both tops' changes (made before the run, by `make
+eco_top eco_top_final` at commit c020250, whose flow 8425fad keeps) and
+every sign-off step, in 58 minutes (runs/release_1_2.rst, section 3).
+It is not a release run from a clean clone.
 
 | Level or check | Base | Final |
 |---|---|---|
-| `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing and drc, 37 corner-spacing faults on M2 and M3 (pending); 26 other checks pass | SIGNOFF OPEN: routing and drc, 46 corner-spacing faults (pending); 26 other checks pass |
-| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies) and levels; 27 other checks pass | SIGNOFF OPEN: routing (4 corner faults of its own), drc and levels; 26 other checks pass |
-| `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal then) | 0, 0, 0, 0; 82 (82) and 15 (15) | 0, 0, 0, 0; 86 (86) and 15 (15) |
-| setup SS, hold FF: partition, top | +68.9 / +5.7 ps, +27.2 / +13.7 ps | +55.8 / +6.6 ps, +23.3 / +11.9 ps |
-| flat timing: setup SS, hold FF, slew | pass: +23.8 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over |
+| `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing (10 corner-spacing faults, 6 on M2 and 4 on M3) and drc (deck markers M2.S.6 3, M3.S.6 2), pending; 26 other checks pass | SIGNOFF OPEN: routing (5 corner-spacing faults), pending; 27 other checks pass |
+| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies, M2.S.6 10, M3.S.6 4) and levels; 27 other checks pass | SIGNOFF OPEN: routing and drc (1 corner-spacing fault of its own, M2.S.6 1 in the deck) and levels; 26 other checks pass (sign-off of this level run again at commit 4312e12, which adds the deck's row; the run of 8425fad gave SIGNOFF FAIL on that marker) |
+| `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal) | 0, 0, 0, 0; 82 (84) and 60 (62) | 0, 0, 0, 0; 86 (87) and 58 (60) |
+| setup SS, hold FF: partition, top | +68.9 / +5.7 ps, +27.0 / +13.6 ps | +55.8 / +6.6 ps, +23.3 / +8.8 ps |
+| flat timing: setup SS, hold FF, slew | pass: +23.7 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over |
 | scan shift, four-state, floorplan checks, SLVT share | pass | pass (and the final floorplan against the base's) |
-| clock spread (flop means, 17 ps) | pass: 6.8 ps SS, 7.2 ps FF | pass: 9.4 ps SS, 8.7 ps FF |
-| spare check: used, left; reach of what is left | 45 and 7 used; 75.24 um and 37.57 um for every function | 46 and 7 used; 64.90 um and 37.50 um |
+| clock spread (flop means, 17 ps) | pass: 6.9 ps SS, 7.2 ps FF | pass: 9.4 ps SS, 8.7 ps FF |
+| spare check: used, left; reach of what is left | 45 and 27 used; 75.24 um and 108.65 um for every function | 46 and 27 used; 64.90 um and 108.74 um |
 | static IR drop, partition and top | 0.41%, 1.31% | 0.72%, 1.37% |
 | mutants (all, control), partition and top | 93.3%, 95.0%; 96.7%, 95.0% | 93.3%, 95.0%; 96.7%, 95.0% |
+| skew between `reg_clk` and `core_clk` pins that the top tolerates (integration notes, section 1) | `reg_clk` up to 14.5 ps late or 24.2 ps early | 12.7 ps late or 19.3 ps early |
 
-No changed level is signed off: each ends SIGNOFF OPEN on the corner
-faults listed in signoff/pending, which `make signoff` counts as failed.
-Every figure equals the earlier runs' of the same flow.
+No changed level is signed off: each ends SIGNOFF OPEN on the items listed
+in signoff/pending, which `make signoff` counts as failed. They are all
+corner-to-corner spacing faults of the held-wire route, on M2 and M3
+between a changed net and a held one (the detailed router does not apply
+the 20 nm corner rule against held special wiring), and the top's levels
+check on the partition's verdict. The final top has one such fault of its
+own, at a pin of the bridge change's request mask. In the run of 8425fad
+the kit's deck also found it (M2.S.6), for which signoff/pending had no
+row, so that level ended SIGNOFF FAIL; with the row (commit 4312e12) its
+sign-off, run again alone on the same layout in 18 minutes, gave SIGNOFF
+OPEN with the same figures.
 
-The corner faults come from the held-wire route: the detailed router does
-not apply the 20 nm corner-to-corner rule against held special wiring.
-From commit d7090df the route checks each clean result whole with the
-router's own checker and routes again with an obstruction over each
-marker (specification, section 15.5; runs/metal_eco.rst). A clean clone
-of d7090df running `make signoff` (runs/release_1_2.rst, section 2)
-gave:
+The earlier runs of release 1.2 are recorded in runs/release_1_2.rst: the
+release run of commit 60aba7f, a clean clone that built and signed off
+both revisions in 169 minutes before the bridge mend and the corner-fault
+route (37 and 46 corner faults in the partitions), and a clean-clone run
+of commit d7090df, whose base change stopped in the router.
 
-- final partition: 5 corner faults left of 46 (routing OPEN), and the
-  kit's DRC deck finds none of M2.S.6 and M3.S.6; the pending DRC rows
-  written for 46 faults then failed the drc check as stale (`remove the
-  row`). Timing, `[frozen]` (86 nets rerouted, goal 87) and every other
-  check as before.
-- final top: no corner fault of its own (4 before) and none in the DRC
-  deck, the partition's copies included; routing and drc failed only on
-  the pending rows that the commit still carried for the release run's
-  faults (`remove the row`), and levels stayed OPEN on the partition.
-- base partition: the change stopped: a held net routed again among the
-  obstructions stopped the router (DRT-0255), so no base step that reads a
-  changed layout ran. The next commit gives up obstructions near a fault
-  before it routes a held net again and keeps the best route if the
-  router stops. A trial of that script on the base partition's change
-  (copy of a release build, 6 threads) went from 37 markers to 14 in
-  three routes and 12 in five, and its sixth route was stopped unfinished
-  (runs/metal_eco.rst); it has not been signed off.
+`make handoff` at commit 4312e12 in the same build built both changed
+hand-off sets (28 files each, build/handoff/clipped_base and clipped_final)
+in 129 s.
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on commit 885e5ba; later
-commits change the held-wire route, the sign-off step rules and documents.
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit 885e5ba and has
+not been run locally on the later commits. The landing checks now also run
+the changed top's bench of the base revision, with the register reset
+tests; that step alone passed in 113 s.
 
-Open: the corner-to-corner spacing faults stand in signoff/pending, so no
-changed level is signed off; no single release run has yet built both
-revisions with the corner-fault route. The change's hold route takes
-about an hour on each partition with the obstruction routes. The 1.1
-figures and open items below still hold for the 1.1 layouts, and the
-release 1.1 rows of runs/signoff.csv are still release 1.0's.
+Open:
+
+- No changed level is signed off. The corner-to-corner faults stand in
+  signoff/pending: 10 in the base partition and 5 in the final, and 1 of
+  the final top's own, where the route's obstruction over the fault did
+  not clear it. Routing again the held net of a fault that its obstruction
+  does not clear is the next step; it has not been tried.
+- These figures come from a run that restarted from an earlier run's
+  build, not from a release run of a clean clone.
+- The top's change takes 27 of the 40 spares in the north strip's groups
+  03 to 10, so every function of the spare mix is now within 108.7 um of
+  every top cell, against 37.6 um before.
+- The bridge's flag clears with a new command as well as when the slave
+  holds none; a hand mutant without the first term survives every test,
+  because the slave is idle between commands (runs/bench.rst, section 7).
+- The 1.1 figures and open items below still hold for the 1.1 layouts,
+  whose bridge keeps the register-reset fault, and the release 1.1 rows
+  of runs/signoff.csv are still release 1.0's.
 
 ## Release 1.1
 
@@ -204,13 +230,15 @@ OpenROAD-flow-scripts.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: model checks (also on the release 1.2 patched sources), `signoff` on lock, design, bench, mutants and coverage, the partition bench on both revisions' patched sources, the partition through placement, the floorplan and spare reach checks, scan shift on the placed partition and the early sign-off of both levels |
+| `make ci` | the landing checks: model checks (also on the release 1.2 patched sources), `signoff` on lock, design, bench, mutants and coverage, the partition bench on both revisions' patched sources and the changed top's bench of the base, the partition through placement, the floorplan and spare reach checks, scan shift on the placed partition and the early sign-off of both levels |
 | `make signoff` | release 1.2, both revisions: the 1.1 layouts, the metal-only change of each level, the resynthesis of the changed RTL, the full `signoff` run of each changed level and every own check on the changed layouts, three make jobs side by side, each flow at 8 threads; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass (`SIGNOFF_RECORD=--record` records the changed levels' figures) |
 | `make signoff_base`, `make signoff_final` | the same for one revision |
 | `make signoff_1_1`, `make signoff_1_1_base`, `make signoff_1_1_final` | release 1.1: the released layouts of both revisions, or of one, with every own check |
 | `make eco_all` | the metal-only change of both levels of both revisions, with the changed partitions' views (`eco_chain`, `eco_chain_final`, `eco_top`, `eco_top_final` for one) |
 | `make src_clipped`, `make synth_clipped` | the patched sources of both revisions in build/clipped, and the synthesis of the changed RTL that equivalence reads |
 | `make eco_paths_chain` | timing of the paths through the used spares, on the level's sign-off parasitics (also `_chain_final`, `_top`, `_top_final`) |
+| `make bridge_probe` | the top change's whole check on the released top's synthesis, as built and broken three ways (each broken network must fail it) |
+| `make clock_skew_clipped`, `make clock_skew_final_clipped` | the skew between the `reg_clk` and `core_clk` pins that the changed top tolerates, from its sign-off parasitics |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
 | `make handoff` | the release 1.2 hand-off set of each revision in build/handoff/clipped_base and build/handoff/clipped_final (`make handoff_1_1` for the 1.1 sets in build/handoff/base and build/handoff/final; doc/integration.rst, section 8) |
 | `make abstract_chain`, `make abstract_top` | hand-off views: LEF, netlist, and Liberty, SPEF and mean flop insertion of each corner |
