@@ -155,10 +155,13 @@ from the base's floorplan database, so the outline, pins, register file
 placement, taps and grid are the same; its logic and routing differ. The
 base revision's ID register value is unchanged in the final, so software
 tells the revisions apart by a TRACK_SHIFT read after the core reset.
-Release 1.2 reads ID 0x53504302 in both revisions and adds STATUS.CLIPPED,
-as a metal-only change of the 1.1 layouts (specification, section 15.5).
-Its netlists use 45 or 46 of the partition's spares and 7 of the top's, so
-those spares have connected inputs and outputs.
+Release 1.2 is a metal-only change of the 1.1 layouts in both revisions
+(specification, section 15.5). It reads ID 0x53504302, adds STATUS.CLIPPED
+and mends the bridge, so that a chain access left outstanding by a
+register reset behaves as the interface specification, section 8.2,
+states. Its netlists use 45 or 46 of the partition's spares and 27 of the
+top's (7 for the ID, 19 gates and a flop for the bridge), so those spares
+have connected inputs and outputs.
 
 Both revisions carry groups of spare cells in the partition and in the
 top's strips (specification, section 15). Their inputs are held low by

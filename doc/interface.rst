@@ -365,7 +365,10 @@ outstanding. Its readies can still be 1 at that edge itself, and an access
 whose handshake completes there is discarded with no effect and no
 response. From that edge until the reset ends, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``
-and ``irq`` are 0. The chains go on cancelling with their configuration.
+and ``irq`` are 0. An overrun sampled before the first reg_clk edge that
+samples ``reg_rst_n`` high sets no IRQ_STATUS bit, and one sampled at that
+edge or later sets its bit as in section 5.3. The chains go on cancelling
+with their configuration.
 The minimum length of a register reset is 128 core cycles (64 reg_clk
 cycles).
 
