@@ -75,7 +75,7 @@
       "+test=axi",
       "+test=overrun,clipped",
       "+test=core_reset",
-      "+test=reg_reset,reg_reset_old_response,reg_reset_old_request",
+      "+test=reg_reset,reg_reset_old_response,reg_reset_old_request,reg_reset_old_read",
       "+test=both_resets",
       "+test=test_clock"
     ]

@@ -60,7 +60,7 @@
       "+test=axi,track_registers",
       "+test=overrun,track_overrun,track_saturate,clipped",
       "+test=core_reset,track_reset",
-      "+test=reg_reset,track_shift,reg_reset_old_response,reg_reset_old_request",
+      "+test=reg_reset,track_shift,reg_reset_old_response,reg_reset_old_request,reg_reset_old_read",
       "+test=both_resets,track_disabled",
       "+test=test_clock"
     ]

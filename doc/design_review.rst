@@ -78,8 +78,8 @@ R17    A gain step while a host write waits moves a        serious   Each pendin
 R18    A host write waiting to merge hangs the register    serious   While the sequencer is idle and the pipeline has    test=host_writes
        bus when samples stop.                                        drained, every pending write is written directly.
 R19    A chain response held across a register reset       serious   The bridge sends a chain request only while the     test=reg_reset_old_response,
-       answers the first access after it.                            slave holds its command, and takes a response only  test=reg_reset_old_request
-                                                                     once the held access's request has gone out. The
+       answers the first access after it.                            slave holds its command, and takes a response only  test=reg_reset_old_request,
+                                                                     once the held access's request has gone out. The    test=reg_reset_old_read
                                                                      old response is dropped, and the first access to
                                                                      that chain waits until the chain is ready again
                                                                      (specification, section 8).

@@ -172,14 +172,16 @@ chains and on the clock trees, so the chains' lengths count them.
 8. Hand-off set
 ===============
 
-``make handoff`` builds the set of each revision of release 1.2 in
-build/handoff/clipped_base and build/handoff/clipped_final, and ``make
-handoff_1_1`` the release 1.1 sets in build/handoff/base and
-build/handoff/final. The file names are the same in every set. Each holds the GDS and netlist of both levels
-(spur_chain.gds, spur_canceller.gds, spur_chain.v, spur_canceller.v), the
-LEF and the Liberty, SPEF and mean flop insertion of each corner (slow,
-typ, fast) of both levels, the SDC of each mode of both levels, and a
-SHA256SUMS list. The top's GDS contains the partitions.
+Release 1.2 is the release handed off for integration, in both
+revisions. ``make handoff`` builds its sets in build/handoff/clipped_base
+and build/handoff/clipped_final. The 1.1 layouts carry the bridge without
+the mend of section 7, so they are built only as the base of the metal
+change and no set is made of them. Both sets behave at a register reset
+as the interface specification, section 8.2, states. Each set holds the GDS and netlist of
+both levels (spur_chain.gds, spur_canceller.gds, spur_chain.v,
+spur_canceller.v), the LEF and the Liberty, SPEF and mean flop insertion
+of each corner (slow, typ, fast) of both levels, the SDC of each mode of
+both levels, and a SHA256SUMS list. The top's GDS contains the partitions.
 
 9. Timing across the partition boundary
 =======================================

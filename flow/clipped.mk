@@ -196,6 +196,22 @@ ci_bench_clipped: $(CLIPPED_BASE_DESIGNS) $(CLIPPED_FINAL_DESIGNS)
 	    --out build/signoff/ci_top_clipped || failed=1; \
 	[ $$failed -eq 0 ]
 
+# The bridge's tests on each revision with eco/clipped/rtl_bridge.patch
+# reversed, each with the check that must fail there. Outside CI, since
+# each revision's bench is built afresh.
+UNMENDED_BUILD  := build/unmended
+UNMENDED_CHECKS := reg_reset_old_response:old_response_read reg_reset_old_request:old_request_chain0_kept \
+	reg_reset_old_read:old_read_own_entry
+
+.PHONY: bench_unmended
+bench_unmended: $(CLIPPED_BASE_DESIGNS) $(CLIPPED_FINAL_DESIGNS)
+	@failed=0; \
+	for revision in base final; do \
+	    $(if $(KEEP_MEND),KEEP_MEND=$(KEEP_MEND)) scripts/bench_unmended.sh $$revision $(CLIPPED_BUILD)/$$revision/src \
+	        $(UNMENDED_BUILD)/$$revision $(UNMENDED_CHECKS) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # ===========================================================================
 # Skew between the two clock pins
 # ===========================================================================

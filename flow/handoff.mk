@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # GDS and netlists of both levels, the SDC of each mode, the partition's
-# abstract and the top's views, with a checksum list. Each revision's set
-# is made from its own build folders: release 1.2 from the changed
-# layouts, release 1.1 from the released ones.
+# abstract and the top's views, with a checksum list, from the changed
+# layouts of each revision. The 1.1 layouts get no set, because their
+# bridge lacks the register reset mend.
 HANDOFF_BUILD   := build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC     := $(foreach level,spur_chain spur_canceller,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
@@ -18,25 +18,16 @@ handoff_targets = $(1)/6_final.gds $(1)/$(2).lef \
 handoff_files = $(call handoff_targets,$(1),$(2)) $(1)/6_final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef $(1)/$(2)_$(corner).insertion)
 
-HANDOFF_BASE          := $(CHAIN_BUILD):spur_chain $(TOP_BUILD):spur_canceller
-HANDOFF_FINAL         := $(FINAL_CHAIN_BUILD):spur_chain $(FINAL_TOP_BUILD):spur_canceller
 HANDOFF_CLIPPED_BASE  := $(CLIPPED_CHAIN_BUILD):spur_chain $(CLIPPED_TOP_BUILD):spur_canceller
 HANDOFF_CLIPPED_FINAL := $(CLIPPED_CHAIN_FINAL_BUILD):spur_chain $(CLIPPED_TOP_FINAL_BUILD):spur_canceller
 
 levels_targets = $(foreach pair,$(1),$(call handoff_targets,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
 levels_files = $(foreach pair,$(1),$(call handoff_files,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
 
-# release 1.2
 .PHONY: handoff handoff_base handoff_final
 handoff: handoff_base handoff_final
 handoff_base: $(HANDOFF_BUILD)/clipped_base/SHA256SUMS
 handoff_final: $(HANDOFF_BUILD)/clipped_final/SHA256SUMS
-
-# release 1.1
-.PHONY: handoff_1_1 handoff_1_1_base handoff_1_1_final
-handoff_1_1: handoff_1_1_base handoff_1_1_final
-handoff_1_1_base: $(HANDOFF_BUILD)/base/SHA256SUMS
-handoff_1_1_final: $(HANDOFF_BUILD)/final/SHA256SUMS
 
 # Each file keeps its level in its name: spur_chain.gds, spur_canceller.v
 # and so on. The SPEF of a corner is written with its Liberty.
@@ -54,8 +45,6 @@ $(HANDOFF_BUILD)/$(1)/SHA256SUMS: $(call levels_targets,$(2)) $(HANDOFF_SDC)
 	@echo "handoff $(1): $$$$(wc -l < $$@) files in $(HANDOFF_BUILD)/$(1)"
 endef
 
-$(eval $(call handoff_set,base,$(HANDOFF_BASE)))
-$(eval $(call handoff_set,final,$(HANDOFF_FINAL)))
 $(eval $(call handoff_set,clipped_base,$(HANDOFF_CLIPPED_BASE)))
 $(eval $(call handoff_set,clipped_final,$(HANDOFF_CLIPPED_FINAL)))
 

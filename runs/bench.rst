@@ -340,28 +340,51 @@ that the chain does not visit waits for a gap of 17 cycles or more while
 samples come exactly 16 cycles apart. Its response then answered the
 first read of that chain after the reset, and a read given up at a second
 register reset was later sent to the chain with the next command's
-fields. eco/clipped/rtl_bridge.patch sends a request only while the slave
+fields. An entry read waits in the same way, and a plan entry read cut off
+by a reset answered the next entry read of that chain with the plan
+entry. eco/clipped/rtl_bridge.patch sends a request only while the slave
 holds its command, and counts a response only after the held access's own
 request has gone out (interface specification, section 8.2).
 
-eco/clipped/bench_bridge.patch adds two tests to the top's testbench, and
+eco/clipped/bench_bridge.patch adds three tests to the top's testbench, and
 applies after eco/clipped/bench.patch. scripts/clipped_designs.py adds
 them to the run that starts with ``test=reg_reset`` in both revisions.
 As with ``clipped``, they run after the other tests of the run, and each
-starts from a reset of both domains. In both, chain 0 is given CONTROL =
+starts from a reset of both domains. In each, chain 0 is given CONTROL =
 0x00000300, SPUR_ENABLE = 0x000000FF, random weights in bank 1 and a gain
-event to state 1, and then samples exactly 16 cycles apart. Four periods
-later the weight entry of bank 2, spur 5 is committed (high word at chain
-offset 0x0C2C). A register reset of 128 cycles starts 600 cycles after the
-high word's handshake, and a read of CONTROL of chain 0 is posted 4 cycles
-after ``reg_rst_n`` rises. Every output sample of every chain is compared
-with the bench's model.
+event to state 1, and then samples exactly 16 cycles apart. Every output
+sample of every chain is compared with the bench's model. In the first two
+tests the weight entry of bank 2, spur 5 is committed four periods later
+(high word at chain offset 0x0C2C). A register reset of 128 cycles starts
+600 cycles after the high word's handshake, and a read of CONTROL of
+chain 0 is posted 4 cycles after ``reg_rst_n`` rises.
+
+In ``reg_reset_old_read`` the access that the reset cuts off is a read of
+the low word of the plan entry of buffer 1, spur 3 (chain offset 0x618),
+made four periods after the gain event. The register reset starts 600
+cycles after its handshake, and the read posted 4 cycles after
+``reg_rst_n`` rises is of the low word of the weight entry of bank 2,
+spur 7 (0x0C38). Before the samples start, the plan entry is written as
+0x000000A5_F33C5A69 and the weight entry as 0x00050516_13FC9BF1, so their
+low words differ. The loop visits neither buffer 1 nor bank 2, so neither
+entry changes.
+
+The plan read waits in the chain as the entry write does. A host read of
+an SRAM uses the first cycle in which no slot reads it (plan
+specification, section 8), and every slot of a lane that is on reads its
+plan entry at cycle 3 + k of each period (sections 5.1 and 7 there),
+whatever buffer the host addresses. With samples exactly 16 cycles apart
+no cycle is free, as the interface specification, section 8.2, states
+for every SRAM entry access. The old read takes the one free cycle of the
+first gap of 17 cycles. The weight read is sent only after the old read's
+response, so it is served in a second gap.
 
 Each test is made of the checks below. The first three belong to
-``reg_reset_old_response`` and the last two to ``reg_reset_old_request``.
+``reg_reset_old_response``, the next two to ``reg_reset_old_request`` and
+the last two to ``reg_reset_old_read``.
 
 ===========================  ================================================  ==================================================
-Check                        Sequence after the CONTROL read is posted         Required
+Check                        Sequence after the read is posted                 Required
 ===========================  ================================================  ==================================================
 old_response_read            One gap of 17 cycles on chain 0, 200 cycles       The read is not answered before the gap, and is
                              after the read's handshake.                       answered OKAY with 0x00000300 within 128 cycles
@@ -380,6 +403,13 @@ old_request_other_chain      Chain 1 also has CONTROL = 0x00000301 and         T
 old_request_chain0_kept      One gap of 17 cycles on chain 0, then 20          Chain 0 reads SPUR_ENABLE 0x000000FF and CONTROL
                              periods of samples.                               0x00000300, and chain 1 reads 0x00001234 and
                                                                                0x00000301.
+old_read_own_entry           One gap of 17 cycles on chain 0, 200 cycles       The weight read is not answered before the first
+                             after the weight read's handshake, and a          gap. It is answered OKAY with 0x13FC9BF1, 1 to
+                             second gap 64 cycles after the first.             128 cycles after the second gap, and a read of its
+                                                                               high word then returns 0x00050516.
+old_read_later_reads         Samples at 61.44 Msps on chain 0, reads of both   The plan entry reads 0xF33C5A69, the weight entry
+                             low words and of CONTROL, then 20 periods of      0x13FC9BF1 and CONTROL 0x00000300.
+                             samples.
 ===========================  ================================================  ==================================================
 
 In a scratch copy with a print in the bridge, the old write's response
@@ -390,40 +420,51 @@ cycle in which the bridge takes the read as a new command (k = 26).
 7.1 Runs with and without the mend
 ----------------------------------
 
-For the runs without the mend, each revision's patched sources were
-copied to a scratch folder and eco/clipped/rtl_bridge.patch was reversed
-in the copy. Its bench was built with Verilator 5.046 (``--binary
---timing``) in 251 s (base) and 853 s (final) on the loaded machine. The
-runs with the mend used the bench that sign-off built from
-build/clipped (section 7.2). Every run was started from the project's root
-with ``+period_ns=1``. The results are listed below, with the wall time of
-each simulation.
+For the runs without the mend, ``make bench_unmended`` (below) copied each
+revision's patched sources to build/unmended and reversed
+eco/clipped/rtl_bridge.patch in the copy. The runs with the mend used the
+same target with the reversal skipped, on copies in a scratch folder.
+Every bench was built by Verilator 5.046 with the sign-off bench's options
+and four threads (``--binary --timing -j 4``). The build host has 15
+cores (AMD EPYC) and 47 GB of memory. It was otherwise idle, and two
+benches were built at a time, so eight threads were in use. The base
+bench took 140 s (without the mend) and 142 s (with it) to build, and the
+final bench 568 s and 555 s. Every run was then started alone from the
+project's root with ``+period_ns=1``. The results are listed below, with
+the wall time of each simulation.
 
 ========  ======  =========================================================  =======  ======
 Revision  Mend    Run (``+test=``)                                           Verdict  Wall
 ========  ======  =========================================================  =======  ======
-base      no      reg_reset_old_response                                     FAIL     0.42 s
-base      no      reg_reset_old_request                                      FAIL     0.05 s
-base      no      reg_reset,reg_reset_old_response,reg_reset_old_request     FAIL     1.43 s
-base      yes     reg_reset_old_response                                     PASS     0.27 s
-base      yes     reg_reset_old_request                                      PASS     0.02 s
-base      yes     reg_reset,reg_reset_old_response,reg_reset_old_request     PASS     0.77 s
-final     no      reg_reset_old_response                                     FAIL     0.48 s
-final     no      reg_reset_old_request                                      FAIL     0.08 s
-final     no      reg_reset,track_shift,reg_reset_old_response,              FAIL     2.08 s
-                  reg_reset_old_request
-final     yes     reg_reset_old_response                                     PASS     0.28 s
+base      no      reg_reset_old_response                                     FAIL     0.22 s
+base      no      reg_reset_old_request                                      FAIL     0.04 s
+base      no      reg_reset_old_read                                         FAIL     0.02 s
+base      no      reg_reset,reg_reset_old_response,reg_reset_old_request,    FAIL     0.77 s
+                  reg_reset_old_read
+base      yes     reg_reset_old_response                                     PASS     0.20 s
+base      yes     reg_reset_old_request                                      PASS     0.03 s
+base      yes     reg_reset_old_read                                         PASS     0.02 s
+base      yes     reg_reset,reg_reset_old_response,reg_reset_old_request,    PASS     0.76 s
+                  reg_reset_old_read
+final     no      reg_reset_old_response                                     FAIL     0.23 s
+final     no      reg_reset_old_request                                      FAIL     0.03 s
+final     no      reg_reset_old_read                                         FAIL     0.03 s
+final     no      reg_reset,track_shift,reg_reset_old_response,              FAIL     0.92 s
+                  reg_reset_old_request,reg_reset_old_read
+final     yes     reg_reset_old_response                                     PASS     0.23 s
 final     yes     reg_reset_old_request                                      PASS     0.03 s
-final     yes     reg_reset,track_shift,reg_reset_old_response,              PASS     1.15 s
-                  reg_reset_old_request
+final     yes     reg_reset_old_read                                         PASS     0.02 s
+final     yes     reg_reset,track_shift,reg_reset_old_response,              PASS     0.93 s
+                  reg_reset_old_request,reg_reset_old_read
 ========  ======  =========================================================  =======  ======
 
 Without the mend the CONTROL read returned the chain's last read data
 (SPUR_ENABLE, read just before the write), and so did every read of the
 sweep up to k = 26. The read given up at the second reset reached chain 0
 at the gap as the chain 1 write, and chain 0's outputs left the model from
-then on. The other tests of each run passed. The base revision printed
-the following lines, and the final revision the same ones at other edges.
+then on. The other tests of each run passed. The base revision's whole
+run printed the following lines, and the final revision the same ones at
+other edges.
 
 ::
 
@@ -434,7 +475,31 @@ the following lines, and the final revision the same ones at other edges.
     check old_request_other_chain passed
     ERROR chain 0: sample of edge 65221: output (-125, 456), model (1527, -2898) and 2 other outcomes
     check old_request_chain0_kept FAILED (21 errors)
-    BENCH FAIL reg_reset: 77 errors in 3 checks
+    check old_read_own_entry FAILED (4 errors)
+    check old_read_later_reads FAILED (6 errors)
+    BENCH FAIL reg_reset: 87 errors in 5 checks
+
+The bench prints only its first 40 errors, so the errors of
+``reg_reset_old_read`` show in its run alone. Both revisions printed these
+lines at the same edges.
+
+::
+
+    ERROR 2034000 edge 2035:  read 0x1c38 accepted at 1817 returned 0xf33c5a69, model 0x13fc9bf1 (or 16 other values)
+    ERROR 2089000 edge 2090:  read 0x1c38 accepted at 1817 answered -71 cycles after the second gap, 1 to 128 expected
+    ERROR 2095000 edge 2096: high word of weight bank 2, spur 7: 0x000000a5, 0x00050516 expected
+    check old_read_own_entry FAILED (4 errors)
+    ERROR 2114000 edge 2115:  read 0x1618 accepted at 2097 returned 0x13fc9bf1, model 0xf33c5a69 (or 4 other values)
+    ERROR 2180000 edge 2181:  read 0x1c38 accepted at 2117 returned 0xf33c5a69, model 0x13fc9bf1 (or 6 other values)
+    ERROR 2244000 edge 2245:  read 0x1004 accepted at 2183 returned 0x13fc9bf1, model 0x00000300
+    check old_read_later_reads FAILED (6 errors)
+    BENCH FAIL reg_reset_old_read: 10 errors in 2 checks
+
+Without the mend the weight read was answered 10 cycles after the first
+gap with the plan entry's low word, and the read of its high word
+returned the plan entry's high word from the latch. The weight read's own
+request went to the chain after that answer, and each later read of
+chain 0 then returned the entry or register of the read before it.
 
 With the mend both revisions printed the following lines. A write to
 another chain took the same 8 cycles as with the bridge idle.
@@ -443,18 +508,63 @@ another chain took the same 8 cycles as with the bridge idle.
 
     reg_reset_old_response: CONTROL read accepted 6 cycles after reg_rst_n rose, answered 18 cycles after the gap
     reg_reset_old_request: chain 1 write answered 8 cycles after its handshake, 8 with the bridge idle
+    reg_reset_old_read: weight read accepted 6 cycles after reg_rst_n rose, answered 90 cycles after the first gap and 9 after the second
 
 ``old_response_later_accesses`` also passed without the mend, so no later
 access took a stray response in that sequence. The sweep is what catches
 a response taken in the read's first cycle.
 
+``make bench_unmended`` repeats the runs without the mend. For each
+revision, scripts/bench_unmended.sh copies build/clipped/REVISION/src to
+build/unmended/REVISION/src and reverses eco/clipped/rtl_bridge.patch
+there. It fails if any hunk does not reverse exactly, also on a bridge
+that is already unmended. It then builds the bench as above and runs each
+test alone. A test counts only when it ends with the bench's verdict
+``BENCH FAIL TEST: N errors in M checks`` and the line ``check NAME
+FAILED`` for the check that flow/clipped.mk names with it
+(``old_response_read``, ``old_request_chain0_kept`` and
+``old_read_own_entry``). A pass, a crash, a time-out, a failed build or a
+missing line fails the target. The target is not part of ``make ci``. It
+took 11 min 51 s and printed the following.
+
+::
+
+    base: bench built in 140 s
+    base   reg_reset_old_response   fails as required: check old_response_read FAILED (2 errors), 0.17 s
+    base   reg_reset_old_request    fails as required: check old_request_chain0_kept FAILED (21 errors), 0.02 s
+    base   reg_reset_old_read       fails as required: check old_read_own_entry FAILED (4 errors), 0.01 s
+    final: bench built in 568 s
+    final  reg_reset_old_response   fails as required: check old_response_read FAILED (2 errors), 0.25 s
+    final  reg_reset_old_request    fails as required: check old_request_chain0_kept FAILED (21 errors), 0.02 s
+    final  reg_reset_old_read       fails as required: check old_read_own_entry FAILED (4 errors), 0.02 s
+
+``KEEP_MEND=1`` skips the reversal. Given the mended bridge in this way,
+with ``UNMENDED_BUILD`` set to a scratch folder, the target failed as it
+must, in 11 min 39 s. The log paths below are shortened.
+
+::
+
+    base: mend kept
+    base: bench built in 142 s
+    base   reg_reset_old_response   NOT SHOWN: exit 0, BENCH PASS, 0.18 s (log: .../mended/base/reg_reset_old_response.log)
+    base   reg_reset_old_request    NOT SHOWN: exit 0, BENCH PASS, 0.04 s (log: .../mended/base/reg_reset_old_request.log)
+    base   reg_reset_old_read       NOT SHOWN: exit 0, BENCH PASS, 0.01 s (log: .../mended/base/reg_reset_old_read.log)
+    FAIL bench_unmended base: 3 of 3 tests did not fail as required
+    final: mend kept
+    final: bench built in 555 s
+    final  reg_reset_old_response   NOT SHOWN: exit 0, BENCH PASS, 0.24 s (log: .../mended/final/reg_reset_old_response.log)
+    final  reg_reset_old_request    NOT SHOWN: exit 0, BENCH PASS, 0.02 s (log: .../mended/final/reg_reset_old_request.log)
+    final  reg_reset_old_read       NOT SHOWN: exit 0, BENCH PASS, 0.01 s (log: .../mended/final/reg_reset_old_read.log)
+    FAIL bench_unmended final: 3 of 3 tests did not fail as required
+    make: *** [flow/clipped.mk:208: bench_unmended] Error 1
+
 7.2 Sign-off
 ------------
 
 ``make src_clipped`` rebuilt both copies and the four clipped design
-descriptions, whose ``test=reg_reset`` runs now name the two tests. The
-top's bench was then run by sign-off in both revisions, with four cores.
-The final revision takes ``-D variant=final -D
+descriptions, whose ``test=reg_reset`` runs then named the first two
+tests. The top's bench was then run by sign-off in both revisions, with
+four cores. The final revision takes ``-D variant=final -D
 description=designs/spur_canceller_final_clipped.json``. The results are
 listed below.
 
@@ -470,7 +580,9 @@ final     design,bench,mutants          PASS, all 96.7% (29 of 30), control 95% 
 ========  ============================  ========================================  =======
 
 The twelve runs took 8.0 s (base) and 9.5 s (final) of simulation
-together. The register reset run took 1.2 s and 1.6 s of it.
+together. The register reset run took 1.2 s and 1.6 s of it. These runs
+were made before ``reg_reset_old_read`` was added, and were not repeated
+with it.
 
 7.3 Mutants
 -----------
@@ -493,7 +605,7 @@ Mutant     Draw     Change                                                      
 
 Four changes of the mend were therefore applied by hand to a scratch copy
 of the base revision's patched sources, each selected by a plusarg, and
-the two tests were run on each. The bridge is the same file in both
+the first two tests were run on each. The bridge is the same file in both
 revisions. The outcomes are listed below.
 
 ========================================================  ============================================
@@ -517,8 +629,27 @@ command and the ``command_new`` term never decides.
 7.4 Not run
 -----------
 
-Gate-level simulation of the two tests was not run, and neither was
+Gate-level simulation of the three tests was not run, and neither was
 coverage. The partition's sign-off (signoff/spur_chain_clipped.toml),
 whose descriptions carry the same runs, was not run. The extra bench of
 that configuration has no register reset run, so the tests do not enter
-it.
+it. ``reg_reset_old_read`` has run only as section 7.1 states. Sign-off's
+bench and mutant checks, the landing check ``make ci_bench_clipped`` and
+the changes of section 7.3 have not run it.
+
+The lane probes of section 6 (``LANE_PROBES``) were tried once with the
+whole register reset run, in a scratch build of the base revision with
+the mend. The run failed on one plan read:
+
+::
+
+    ERROR 67996000 edge 67997: chain 0 lane 0: plan SRAM read of entry 19 at edge 67996 is no slot read of a period with the lane on (slot k at cycle 3 + k) and no host read
+    check old_read_own_entry FAILED (1 errors)
+
+Entry 19 is buffer 1, spur 3, read in the first gap by the access that
+the reset cut off. The probes accept such a read only until 4 cycles
+after the reset ends, which holds at 61.44 Msps but not while samples
+come exactly 16 cycles apart. No configuration runs the probes with the
+register reset run, and the probes' rule is unchanged. Run alone with the
+probes, ``reg_reset_old_read`` and ``reg_reset_old_response`` also fail,
+on the gated-lane check from edge 2 on, before their first access.

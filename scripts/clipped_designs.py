@@ -27,7 +27,7 @@ CLIPPED_RUN = "+test=overrun"
 
 # Tests of a chain access left outstanding by a register reset, which join
 # the run that starts with the register reset test
-BRIDGE_TESTS = "reg_reset_old_response,reg_reset_old_request"
+BRIDGE_TESTS = "reg_reset_old_response,reg_reset_old_request,reg_reset_old_read"
 BRIDGE_RUN = "+test=reg_reset"
 
 

@@ -1,20 +1,22 @@
 diff -ruN -U2 a/tb/spur_canceller_tb.sv b/tb/spur_canceller_tb.sv
 --- a/tb/spur_canceller_tb.sv
 +++ b/tb/spur_canceller_tb.sv
-@@ -3738,4 +3738,242 @@
+@@ -3738,4 +3738,336 @@
  
    // ---------------------------------------------------------------------------
 +  // Run: chain access left outstanding by a register reset
 +  // ---------------------------------------------------------------------------
 +  // Chain 0 takes samples exactly 16 cycles apart, so an entry write waits
-+  // in the chain until a gap of 17 cycles or more. A register reset then
-+  // leaves a write to a bank that the chain does not visit outstanding.
-+  localparam int OLD_WRITE_WAIT   = 600;
++  // in the chain until a gap of 17 cycles or more, and so does an entry
++  // read. A register reset then leaves an access to an entry that the loop
++  // does not visit outstanding.
++  localparam int OLD_ACCESS_WAIT  = 600;
 +  localparam int OLD_READ_WAIT    = 200;
 +  localparam int OLD_SWEEP_CYCLES = 48;
 +
 +  bit    old_response_last = 0;
 +  bit    old_request_last  = 0;
++  bit    old_read_last     = 0;
 +  string requested_tests;
 +
 +  // Spurs 0 to 7, random weights in bank 1, which gain state 1 selects
@@ -63,7 +65,7 @@ diff -ruN -U2 a/tb/spur_canceller_tb.sv b/tb/spur_canceller_tb.sv
 +    while (!old_write.accepted)
 +      @(negedge bench_clk);
 +
-+    reset_edge = old_write.accept_edge + OLD_WRITE_WAIT;
++    reset_edge = old_write.accept_edge + OLD_ACCESS_WAIT;
 +    release_edge = reset_edge + 128;
 +    schedule_reg_reset(reset_edge, 128);
 +    wait_until(reset_edge - 2);
@@ -241,10 +243,102 @@ diff -ruN -U2 a/tb/spur_canceller_tb.sv b/tb/spur_canceller_tb.sv
 +    end_check();
 +  endtask
 +
++  // Samples on chain 0 from a gain event, a read of plan buffer 1, spur 3 cut
++  // off by a register reset, and a read of weight bank 2, spur 7 posted 4
++  // cycles after reg_rst_n rises. Returns once that read is accepted.
++  task automatic old_read_cut(output axi_transfer read, output longint release_edge);
++    axi_transfer old_read;
++    longint      first;
++    longint      reset_edge;
++
++    first = now() + 20;
++    schedule_gain(0, first - 4, 1);
++    start_stream(0, first, MIN_PERIOD);
++    wait_periods(0, 4);
++
++    old_read = transfer(0, plan_address(0, 1, 3));
++    axi_post(old_read);
++    while (!old_read.accepted)
++      @(negedge bench_clk);
++
++    reset_edge = old_read.accept_edge + OLD_ACCESS_WAIT;
++    release_edge = reset_edge + 128;
++    schedule_reg_reset(reset_edge, 128);
++    wait_until(reset_edge - 2);
++    expect_true(!old_read.done, $sformatf("%s answered at edge %0d, with samples 16 cycles apart",
++                                          transfer_text(old_read), old_read.response_edge));
++    wait_until(release_edge);
++
++    read = transfer(0, weight_address(0, 2, 7));
++    read.start_edge = reg_edge_from(release_edge + 4);
++    axi_post(read);
++    while (!read.accepted && !read.done)
++      @(negedge bench_clk);
++    check_prompt_accept(read, release_edge);
++  endtask
++
++  task automatic run_reg_reset_old_read();
++    axi_transfer read;
++    longint      release_edge;
++    longint      resume_edge;
++    longint      second_resume_edge;
++    bit [63:0]   plan_entry;
++    bit [63:0]   weight_entry;
++    bit [31:0]   high_word;
++
++    checks_planned += 2;
++    clipped_restart();
++    old_access_chain0();
++
++    // two entries that the loop does not visit, with different low words
++    plan_entry = plan_word('h3C_5A69, 'h0_A5F3);
++    weight_entry = weight_word(-222223, 333331, 5);
++    write_entry(plan_address(0, 1, 3), plan_entry);
++    write_entry(weight_address(0, 2, 7), weight_entry);
++
++    // the weight read waits for the old plan read, then gets its own entry
++    begin_check("old_read_own_entry");
++    old_read_cut(read, release_edge);
++    wait_until(read.accept_edge + OLD_READ_WAIT);
++    expect_true(!read.done, $sformatf("%s answered before chain 0 had a gap", transfer_text(read)));
++    give_gap(0, resume_edge);
++
++    // The old read takes the free cycle of the first gap, and the weight
++    // read is sent only after its response, so it needs a second gap.
++    wait_until(resume_edge + 64);
++    give_gap(0, second_resume_edge);
++    axi_wait(read);
++    expect_true(read.response == 2'b00 && read.read_data == weight_entry[31:0],
++                $sformatf("%s after the register reset: 0x%08h, response %b, 0x%08h OKAY expected (plan entry 0x%08h)",
++                          transfer_text(read), read.read_data, read.response, weight_entry[31:0], plan_entry[31:0]));
++    expect_true(read.response_edge > second_resume_edge && read.response_edge <= second_resume_edge + 128,
++                $sformatf("%s answered %0d cycles after the second gap, 1 to 128 expected", transfer_text(read),
++                          read.response_edge - second_resume_edge));
++    axi_read(weight_address(0, 2, 7) + 16'd4, high_word);
++    expect_true(high_word == weight_entry[63:32],
++                $sformatf("high word of weight bank 2, spur 7: 0x%08h, 0x%08h expected", high_word, weight_entry[63:32]));
++    $display("reg_reset_old_read: weight read accepted %0d cycles after reg_rst_n rose, answered %0d cycles after the first gap and %0d after the second",
++             read.accept_edge - release_edge, read.response_edge - resume_edge, read.response_edge - second_resume_edge);
++    end_check();
++
++    // both entries and CONTROL read back as written at 61.44 Msps
++    begin_check("old_read_later_reads");
++    while (stream_next[0] <= now() + 1)
++      @(negedge bench_clk);
++    start_stream(0, stream_next[0], 0);
++    expect_chain_value(0, int'(plan_address(0, 1, 3) - chain_base(0)), plan_entry[31:0], "plan buffer 1, spur 3");
++    expect_chain_value(0, int'(weight_address(0, 2, 7) - chain_base(0)), weight_entry[31:0], "weight bank 2, spur 7");
++    expect_chain_value(0, REG_CONTROL, 32'h0000_0300, "after the entry reads");
++    wait_periods(0, 20);
++    stop_stream(0);
++    wait_outputs_drained();
++    end_check();
++  endtask
++
 +  // ---------------------------------------------------------------------------
    // Run selection and verdict
    // ---------------------------------------------------------------------------
-@@ -3748,4 +3986,14 @@
+@@ -3748,4 +4080,19 @@
        run_clipped();
      end
 +    if (old_response_last) begin
@@ -257,9 +351,14 @@ diff -ruN -U2 a/tb/spur_canceller_tb.sv b/tb/spur_canceller_tb.sv
 +      $display("test reg_reset_old_request");
 +      run_reg_reset_old_request();
 +    end
++    if (old_read_last) begin
++      old_read_last = 0;
++      $display("test reg_reset_old_read");
++      run_reg_reset_old_read();
++    end
      wait_axi_idle();
      for (int c = 0; c < CHAINS; c++)
-@@ -3858,10 +4106,14 @@
+@@ -3858,10 +4205,15 @@
        random_state = 1;
  
 -    // clipped runs last, after the other tests that the list names
@@ -269,6 +368,7 @@ diff -ruN -U2 a/tb/spur_canceller_tb.sv b/tb/spur_canceller_tb.sv
      clipped_last = take_name(test, "clipped");
 +    old_response_last = take_name(test, "reg_reset_old_response");
 +    old_request_last = take_name(test, "reg_reset_old_request");
++    old_read_last = take_name(test, "reg_reset_old_read");
      // $finish ends the run only once this process waits
      if (test.len() == 0) begin
 -      $display("run clipped, core clock period %0.3f ns", period_ns);

@@ -38,9 +38,19 @@ specification, sections 5.3, 6.2 and 8.2):
 The RTL, bench and model of the changes are patches in eco/clipped/, which
 make applies to copies; the 1.1 sources stay as released and `make
 signoff_1_1` still builds and signs off the 1.1 layouts. The bench's
-register reset run holds two tests of the mend, `reg_reset_old_response`
-and `reg_reset_old_request`, which fail without it and pass with it in
-both revisions (runs/bench.rst, section 7).
+register reset run holds three tests of the mend, `reg_reset_old_response`
+(a write cut off by the reset must not answer a CONTROL read),
+`reg_reset_old_request` (a read given up at a second reset must not be
+sent with a write to another chain) and `reg_reset_old_read` (a plan entry
+read cut off by the reset must not answer a weight entry read). Each fails
+without the mend and passes with it in both revisions, and `make
+bench_unmended` shows the failures (runs/bench.rst, section 7).
+
+Release 1.2 is the release handed off for integration, in both revisions:
+`make handoff` builds its two sets, and both behave at a register reset as
+the interface specification, section 8.2, states. The 1.1 layouts are
+built only as the base of the metal change and are not handed off
+(integration notes, section 8).
 
 The change uses 45 of the partition's 210 spares (46 in the final) and 27
 of the top's 140 (7 for the ID, 19 gates and a flop for the bridge). No
@@ -119,17 +129,20 @@ Open:
 - The bridge's flag clears with a new command as well as when the slave
   holds none; a hand mutant without the first term survives every test,
   because the slave is idle between commands (runs/bench.rst, section 7).
-- The 1.1 figures and open items below still hold for the 1.1 layouts,
-  whose bridge keeps the register-reset fault, and the release 1.1 rows
-  of runs/signoff.csv are still release 1.0's.
+- The release 1.1 rows of runs/signoff.csv are still release 1.0's.
 
 ## Release 1.1
+
+Release 1.1 is no longer handed off for integration. Its bridge lacks the
+mend of release 1.2, so a chain access left outstanding by a register
+reset can answer a later access or be sent with a later command's fields
+(interface specification, section 8.2).
 
 Release 1.1 is commit 33c4e0d. One `make signoff` from a clean clone of
 that commit, with build/ empty and every flow at 8 threads, built both
 revisions to GDS, ECOs included, and gave SIGNOFF PASS at both levels of
-both revisions with every own check passing, in 115 minutes; `make
-handoff` then built both hand-off sets in 131 seconds (run
+both revisions with every own check passing, in 115 minutes. The
+release's own hand-off sets were then built in 131 seconds (run
 release_33c4e0d, runs/release_1_1.rst). The figures below come from that
 run. CI (`.ci/run`) passed on the same commit in a fresh clone with an
 empty HOME. Later commits change only records and documents.
@@ -217,7 +230,8 @@ described (specification, section 15.4) but not yet made.
 
 Release 1.0 is commit 49d354f: both levels of both revisions gave SIGNOFF
 PASS from one `make signoff` of a clean clone in 134 minutes, with every
-own check passing (runs/release.rst). It carried no spare cells.
+own check passing (runs/release.rst). It carried no spare cells. Its
+bridge is that of release 1.1, and it is not handed off either.
 
 ## Tools
 
@@ -233,15 +247,16 @@ OpenROAD-flow-scripts.
 | `make ci` | the landing checks: model checks (also on the release 1.2 patched sources), `signoff` on lock, design, bench, mutants and coverage, the partition bench on both revisions' patched sources and the changed top's bench of the base, the partition through placement, the floorplan and spare reach checks, scan shift on the placed partition and the early sign-off of both levels |
 | `make signoff` | release 1.2, both revisions: the 1.1 layouts, the metal-only change of each level, the resynthesis of the changed RTL, the full `signoff` run of each changed level and every own check on the changed layouts, three make jobs side by side, each flow at 8 threads; ends with each level's verdict and each check's result, and fails unless all levels give SIGNOFF PASS and all checks pass (`SIGNOFF_RECORD=--record` records the changed levels' figures) |
 | `make signoff_base`, `make signoff_final` | the same for one revision |
-| `make signoff_1_1`, `make signoff_1_1_base`, `make signoff_1_1_final` | release 1.1: the released layouts of both revisions, or of one, with every own check |
+| `make signoff_1_1`, `make signoff_1_1_base`, `make signoff_1_1_final` | release 1.1: the released layouts of both revisions, or of one, with every own check (these layouts are the base of the metal change and are not handed off) |
 | `make eco_all` | the metal-only change of both levels of both revisions, with the changed partitions' views (`eco_chain`, `eco_chain_final`, `eco_top`, `eco_top_final` for one) |
 | `make src_clipped`, `make synth_clipped` | the patched sources of both revisions in build/clipped, and the synthesis of the changed RTL that equivalence reads |
 | `make eco_paths_chain` | timing of the paths through the used spares, on the level's sign-off parasitics (also `_chain_final`, `_top`, `_top_final`) |
+| `make bench_unmended` | the bridge's tests on each revision with the mend reversed, in build/unmended; fails unless each test fails its named check |
 | `make bridge_probe` | the top change's whole check on the released top's synthesis, as built and broken three ways (each broken network must fail it) |
 | `make clock_skew_clipped`, `make clock_skew_final_clipped` | the skew between the `reg_clk` and `core_clk` pins that the changed top tolerates, from its sign-off parasitics |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
-| `make handoff` | the release 1.2 hand-off set of each revision in build/handoff/clipped_base and build/handoff/clipped_final (`make handoff_1_1` for the 1.1 sets in build/handoff/base and build/handoff/final; doc/integration.rst, section 8) |
-| `make abstract_chain`, `make abstract_top` | hand-off views: LEF, netlist, and Liberty, SPEF and mean flop insertion of each corner |
+| `make handoff` | the hand-off set of each revision of release 1.2 in build/handoff/clipped_base and build/handoff/clipped_final, the only sets handed off for integration (doc/integration.rst, section 8) |
+| `make abstract_chain`, `make abstract_top` | views of the 1.1 levels: LEF, netlist, and Liberty, SPEF and mean flop insertion of each corner |
 | `make final_src` | the final revision's sources: a copy with eco/*.patch applied, in build/final/src |
 | `make flat_timing` | flat timing of the top with the eight partitions, SS and FF, both modes: setup, hold, slew at every pin and clock balance across the levels |
 | `make scan_shift`, `make scan_shift_top` | scan shift simulation through every chain of the partition, and of the top flat |
