@@ -582,7 +582,15 @@ final     design,bench,mutants          PASS, all 96.7% (29 of 30), control 95% 
 The twelve runs took 8.0 s (base) and 9.5 s (final) of simulation
 together. The register reset run took 1.2 s and 1.6 s of it. These runs
 were made before ``reg_reset_old_read`` was added, and were not repeated
-with it.
+alone with it.
+
+With all three tests, ``make ci_bench_clipped`` (design and bench of both
+partitions and of the base top) passed at commit 000a422 in 280 s. The
+release run of that commit (Release 1.2 sign-off, section 4) ran
+sign-off's bench, gate simulation of the synthesized and final netlists,
+coverage and mutant checks with the whole register reset run at all four
+changed levels, and each passed (mutants 93.3% at the partitions and
+96.7% at the tops, 95% of the control draw at each).
 
 7.3 Mutants
 -----------
@@ -629,13 +637,9 @@ command and the ``command_new`` term never decides.
 7.4 Not run
 -----------
 
-Gate-level simulation of the three tests was not run, and neither was
-coverage. The partition's sign-off (signoff/spur_chain_clipped.toml),
-whose descriptions carry the same runs, was not run. The extra bench of
-that configuration has no register reset run, so the tests do not enter
-it. ``reg_reset_old_read`` has run only as section 7.1 states. Sign-off's
-bench and mutant checks, the landing check ``make ci_bench_clipped`` and
-the changes of section 7.3 have not run it.
+The hand changes of section 7.3 were not run with ``reg_reset_old_read``.
+The extra bench of the partition's sign-off configuration has no register
+reset run, so the tests do not enter it.
 
 The lane probes of section 6 (``LANE_PROBES``) were tried once with the
 whole register reset run, in a scratch build of the base revision with

@@ -274,3 +274,66 @@ moves from +27.2 to +27.0 ps setup and +13.7 to +13.6 ps hold. The final
 top's hold at FF moves from +11.9 to +8.8 ps and its setup stays at
 +23.3 ps; the paths through its spares keep at least +62.4 ps of hold.
 ``--record`` wrote the four levels' figures to runs/signoff.csv.
+
+4. Release run of commit 000a422
+================================
+
+Commit 000a422 adds the third test of the bridge mend
+(``reg_reset_old_read``) to the register reset run of both revisions and
+stops handing off the 1.1 layouts. A clean clone of it ran ``make signoff
+SIGNOFF_RECORD=--record`` with build/ empty, every flow at 8 threads and
+three steps side by side. It built both revisions' 1.1 layouts, the
+partitions' and tops' changes, the changed RTL's synthesis and every
+sign-off step in 7,005 s (117 min), and exited 2. ``make handoff`` then
+built both hand-off sets (build/handoff/clipped_base and clipped_final,
+28 files each) in 102 s and exited 0. No set of the 1.1 layouts was made.
+
+::
+
+    Sign-off summary, commit 000a42214043891d5de1c0f575d1c7fec9e013db, 117 min
+
+    revision      step                 result     time  detail
+    clipped_base  spur_chain           FAIL     12 min  SIGNOFF OPEN (spur_chain_clipped-base, exit 0)
+    clipped_base  spur_canceller       FAIL     16 min  SIGNOFF OPEN (spur_canceller_clipped-base, exit 0)
+    clipped_final spur_chain           FAIL     14 min  SIGNOFF OPEN (spur_chain_clipped-final, exit 0)
+    clipped_final spur_canceller       FAIL     17 min  SIGNOFF OPEN (spur_canceller_clipped-final, exit 0)
+    (every other step, 23 in all, PASS)
+
+    signoff: 27 steps, 4 failed
+
+Every level ends SIGNOFF OPEN, with no failed item, on these rows of
+signoff/pending:
+
+::
+
+    base partition   OPEN routing  rules/Corner_Spacing/M2: 6, M3: 4
+                     OPEN drc      rule/M2.S.6: 3, rule/M3.S.6: 2
+    base top         OPEN drc      rule/M2.S.6: 10, rule/M3.S.6: 4 (in the placed partitions)
+                     OPEN levels   the partition's run is OPEN
+    final partition  OPEN routing  rules/Corner_Spacing/M2: 3, M3: 2
+    final top        OPEN routing  rules/Corner_Spacing/M2: 1 (eco_clipped_request_reset1 and net4003)
+                     OPEN drc      rule/M2.S.6: 1 at (220.96, 168.34)
+                     OPEN levels   the partition's run is OPEN
+
+The other checks pass: 26 in the base partition, 27 in the base top, 27
+in the final partition and 26 in the final top. Sign-off's bench, gate
+simulation (synthesized and final netlists, four seeds), coverage and
+mutant checks ran the register reset run with the three bridge tests at
+all four levels, and each passed.
+
+Every figure of section 3 repeats: setup at SS +68.9, +27.0, +55.8 and
++23.3 ps, hold at FF +5.7, +13.6, +6.6 and +8.8 ps, static IR drop 0.41%,
+1.31%, 0.72% and 1.37%, 82, 60, 86 and 58 nets rerouted, and mutants
+93.3% and 96.7% (95.0% of control) in both revisions. Of the own checks,
+flat timing gave +23.7 / +8.8 ps (base) and +18.4 / +5.6 ps (final) with
+no pin over its slew limit, the clock spread 6.9 / 7.2 ps and 9.4 /
+8.7 ps, and the spare checks, SLVT shares, scan shift, four-state and
+floorplan checks passed as before. ``--record`` left runs/signoff.csv
+unchanged.
+
+The hand-off sets were compared with those that ``make handoff`` built at
+commit 4312e12 from the build of section 3. The netlists, LEFs and
+Liberty views have the same checksums. The SPEF files differ only in
+their date line, and the GDS files in their date records, all other
+records being equal. The skew figures and the paths through the top's
+spares of section 3 were not run again, since they read the same layouts.

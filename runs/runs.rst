@@ -59,4 +59,8 @@ d7090df top final      sign-off        +23.3         0           +11.9       0  
 8425fad top base       sign-off        +27.0         0           +13.6       0         14     1,068 (top cells alone)
 8425fad chain final    sign-off        +55.8         0           +6.6        0         0      2,996
 8425fad top final      sign-off        +23.3         0           +8.8        0         1      1,073 (top cells alone)
+000a422 chain base     sign-off        +68.9         0           +5.7        0         5      2,806
+000a422 top base       sign-off        +27.0         0           +13.6       0         14     1,068 (top cells alone)
+000a422 chain final    sign-off        +55.8         0           +6.6        0         0      2,996
+000a422 top final      sign-off        +23.3         0           +8.8        0         1      1,073 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

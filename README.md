@@ -63,20 +63,17 @@ register, and the changed nets are routed with every other net's wires
 held (flow/metal_eco/, runs/metal_eco.rst, with the picture of the
 partition's changed nets in runs/spur_chain_metal_eco.png).
 
-The figures below come from `make signoff SIGNOFF_RECORD=--record` of
-commit 8425fad, run in the build of a run of commit 8315c99 (clone
-release_8315c99, started with build/ empty, every flow at 8 threads). That
-build held the 1.1 layouts and the partitions' changes, which the later
-commits leave as they were; make redid the patched sources, the changed
-RTL's synthesis, both tops' changes (made before the run, by `make
-eco_top eco_top_final` at commit c020250, whose flow 8425fad keeps) and
-every sign-off step, in 58 minutes (runs/release_1_2.rst, section 3).
-It is not a release run from a clean clone.
+The figures below come from the release run of commit 000a422: a clean
+clone with build/ empty ran `make signoff SIGNOFF_RECORD=--record`, every
+flow at 8 threads, and built both revisions' 1.1 layouts, the metal-only
+changes, the changed RTL's synthesis and every sign-off step in 117
+minutes, exiting 2 on the open items below. `make handoff` then built both
+hand-off sets (28 files each) in 102 s (runs/release_1_2.rst, section 4).
 
 | Level or check | Base | Final |
 |---|---|---|
 | `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing (10 corner-spacing faults, 6 on M2 and 4 on M3) and drc (deck markers M2.S.6 3, M3.S.6 2), pending; 26 other checks pass | SIGNOFF OPEN: routing (5 corner-spacing faults), pending; 27 other checks pass |
-| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies, M2.S.6 10, M3.S.6 4) and levels; 27 other checks pass | SIGNOFF OPEN: routing and drc (1 corner-spacing fault of its own, M2.S.6 1 in the deck) and levels; 26 other checks pass (sign-off of this level run again at commit 4312e12, which adds the deck's row; the run of 8425fad gave SIGNOFF FAIL on that marker) |
+| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies, M2.S.6 10, M3.S.6 4) and levels; 27 other checks pass | SIGNOFF OPEN: routing and drc (1 corner-spacing fault of its own, M2.S.6 1 in the deck) and levels; 26 other checks pass |
 | `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal) | 0, 0, 0, 0; 82 (84) and 60 (62) | 0, 0, 0, 0; 86 (87) and 58 (60) |
 | setup SS, hold FF: partition, top | +68.9 / +5.7 ps, +27.0 / +13.6 ps | +55.8 / +6.6 ps, +23.3 / +8.8 ps |
 | flat timing: setup SS, hold FF, slew | pass: +23.7 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over |
@@ -85,7 +82,7 @@ It is not a release run from a clean clone.
 | spare check: used, left; reach of what is left | 45 and 27 used; 75.24 um and 108.65 um for every function | 46 and 27 used; 64.90 um and 108.74 um |
 | static IR drop, partition and top | 0.41%, 1.31% | 0.72%, 1.37% |
 | mutants (all, control), partition and top | 93.3%, 95.0%; 96.7%, 95.0% | 93.3%, 95.0%; 96.7%, 95.0% |
-| skew between `reg_clk` and `core_clk` pins that the top tolerates (integration notes, section 1) | `reg_clk` up to 14.5 ps late or 24.2 ps early | 12.7 ps late or 19.3 ps early |
+| skew between `reg_clk` and `core_clk` pins that the top tolerates (integration notes, section 1; run of 8425fad on the same layouts) | `reg_clk` up to 14.5 ps late or 24.2 ps early | 12.7 ps late or 19.3 ps early |
 
 No changed level is signed off: each ends SIGNOFF OPEN on the items listed
 in signoff/pending, which `make signoff` counts as failed. They are all
@@ -93,26 +90,18 @@ corner-to-corner spacing faults of the held-wire route, on M2 and M3
 between a changed net and a held one (the detailed router does not apply
 the 20 nm corner rule against held special wiring), and the top's levels
 check on the partition's verdict. The final top has one such fault of its
-own, at a pin of the bridge change's request mask. In the run of 8425fad
-the kit's deck also found it (M2.S.6), for which signoff/pending had no
-row, so that level ended SIGNOFF FAIL; with the row (commit 4312e12) its
-sign-off, run again alone on the same layout in 18 minutes, gave SIGNOFF
-OPEN with the same figures.
+own, at a pin of the bridge change's request mask.
 
 The earlier runs of release 1.2 are recorded in runs/release_1_2.rst: the
-release run of commit 60aba7f, a clean clone that built and signed off
-both revisions in 169 minutes before the bridge mend and the corner-fault
-route (37 and 46 corner faults in the partitions), and a clean-clone run
-of commit d7090df, whose base change stopped in the router.
+release run of commit 60aba7f, before the bridge mend and the corner-fault
+route (37 and 46 corner faults in the partitions), a clean-clone run of
+commit d7090df, whose base change stopped in the router, and the run of
+commit 8425fad in the build of an earlier run, whose figures the release
+run of 000a422 repeats. Both runs gave the same netlists, LEFs and
+Liberty views, and their GDS and SPEF files differ only in date records.
 
-`make handoff` at commit 4312e12 in the same build built both changed
-hand-off sets (28 files each, build/handoff/clipped_base and clipped_final)
-in 129 s.
-
-CI (`.ci/run`, empty HOME, fresh clone) passed on commit 885e5ba and has
-not been run locally on the later commits. The landing checks now also run
-the changed top's bench of the base revision, with the register reset
-tests; that step alone passed in 113 s.
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit 000a422 in 818 s. Its
+bench of the patched sources runs the three bridge tests.
 
 Open:
 
@@ -121,8 +110,6 @@ Open:
   the final top's own, where the route's obstruction over the fault did
   not clear it. Routing again the held net of a fault that its obstruction
   does not clear is the next step; it has not been tried.
-- These figures come from a run that restarted from an earlier run's
-  build, not from a release run of a clean clone.
 - The top's change takes 27 of the 40 spares in the north strip's groups
   03 to 10, so every function of the spare mix is now within 108.7 um of
   every top cell, against 37.6 um before.
