@@ -242,7 +242,7 @@ OpenROAD-flow-scripts.
 | `make bridge_probe` | the top change's whole check on the released top's synthesis, as built and broken three ways (each broken network must fail it) |
 | `make clock_skew_clipped`, `make clock_skew_final_clipped` | the skew between the `reg_clk` and `core_clk` pins that the changed top tolerates, from its sign-off parasitics |
 | `make signoff_chain`, `make signoff_top` | one level of the base to GDS, its views and its full `signoff` run |
-| `make handoff` | the hand-off set of each revision of release 1.2 in build/handoff/clipped_base and build/handoff/clipped_final, the only sets handed off for integration (doc/integration.rst, section 8) |
+| `make handoff` | the hand-off set of each revision of release 1.2 in build/handoff/clipped_base and build/handoff/clipped_final, the only sets handed off for integration (integration notes, section 8) |
 | `make abstract_chain`, `make abstract_top` | views of the 1.1 levels: LEF, netlist, and Liberty, SPEF and mean flop insertion of each corner |
 | `make final_src` | the final revision's sources: a copy with eco/*.patch applied, in build/final/src |
 | `make flat_timing` | flat timing of the top with the eight partitions, SS and FF, both modes: setup, hold, slew at every pin and clock balance across the levels |
