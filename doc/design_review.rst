@@ -160,9 +160,12 @@ R40    A used spare flop leaves its scan chain if its      minor     Only D and 
 R41    A group that gives cells keeps its tie net and      minor     The change moves only the used spares' pins off     spare check on the changed
        other spares, whose inputs must stay tied.                    the tie; the tie net keeps dont_touch and every     layouts; lvs
                                                                      unused spare's inputs.
-R42    The held-wire route sees other nets only as fixed   major     Each clean scratch route is copied into the         signoff routing and drc on the
-       special wiring, against which the detailed router             edited database and checked whole by the router's   changed layouts; the change's
-       does not apply the 20 nm corner-to-corner rule of             own checker; each marker between a routed net and   log (runs/metal_eco.rst)
-       M2 and M3: the first route left 37 such faults.               another owner becomes an obstruction of the next
-                                                                     scratch route (specification, section 15.5).
+R42    The held-wire route sees other nets only as fixed   major     Each clean scratch route is copied into the         signoff routing and drc, with
+       special wiring, against which the detailed router             edited database and checked whole by the router's   the own deck
+       does not apply the 20 nm corner-to-corner rule of             own checker; each marker between a routed net and   rules/metal_gaps.drc on the
+       M2 and M3: the first route left 37 such faults.               another owner becomes an obstruction of the next    whole of each changed layout;
+       The kit's deck, read in sampled windows, found few            scratch route. Each corner fault that the kept      make metal_gaps_probe; the
+       of them.                                                      route leaves is cleared by lengthening the routed   change's log (runs/
+                                                                     wire end until the two ends overlap by 2 nm         metal_eco.rst, section 6)
+                                                                     (specification, section 15.5).
 =====  ==================================================  ========  ==================================================  ==============================

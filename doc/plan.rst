@@ -1265,9 +1265,48 @@ An obstruction at a pin can leave the router no way in: where a scratch
 route leaves a fault, the obstructions within 1 um of it are given up for
 good, or, with none so near, a held net in the fault is routed again
 (below). Where the router stops on a net, the best route so far is kept. The route with the
-fewest markers is kept, and what it leaves is listed in the change's log
-and judged by sign-off. A marker of one net against itself gets no
+fewest markers is kept. A marker of one net against itself gets no
 obstruction, since it would stand on that net's own wire.
+
+The faults that the kept route leaves are corners of two wire ends on
+neighbouring tracks, 18 nm apart across the tracks and a few nanometres
+apart along them. flow/metal_eco/corner_patch.py clears each one that
+lies between a routed net and another net with a patch on the routed
+net: its wire end is lengthened along the track until the two ends
+overlap by 2 nm. The two wires then run side by side at the track gap of
+18 nm, the minimum spacing, and no corner pair is left. The router's
+checker then reads the whole layout again, and a patch that stands beside
+a new marker is taken back. Held wires keep their shapes, and no net joins
+the routed ones.
+
+The kit's deck, as sign-off runs it, reads sampled windows of a large die.
+Its line-end rules also drop every marker that touches an edge of the
+wrong class, and a gap between two wire ends touches the long sides of
+both wires, so those rules never fire on plain wires. Its corner rule
+drops a marker that touches a pair of long edges under 20 nm apart,
+which wires on neighbouring tracks form. Each changed level's sign-off
+therefore also runs rules/metal_gaps.drc, an own deck that measures these
+gaps on the whole layout by the length of each edge. Its rules are the
+deck's, as each is described, on M2 and on M3:
+
+=======  ==========================================================  ===========
+Rule     Edges that face each other                                  Least gap
+=======  ==========================================================  ===========
+S.2      one of 36 nm or less and one over 36 nm                     25 nm
+S.3      both of 24 to 36 nm                                         27 nm
+S.3-4    one of 24 nm or less and one of 24 to 36 nm                 27 nm
+S.4-5    both of 24 nm or less                                       31 nm
+S.6      two corners with no parallel run                            20 nm
+=======  ==========================================================  ===========
+
+The deck names no rule for the pair of S.3-4, which falls between S.3 and
+S.4-5, so it is held to the lesser of the two. On every 1.1 layout the own
+deck finds M3.S.2 at the grid's via stacks, whose M3 pads end in an edge
+of 34 nm 18 or 21 nm from a signal wire on the next track. The kit's
+technology LEF, which the router follows, asks 18 nm there, since it
+treats only ends under 25 nm as line ends. These pads and wires belong to
+the frozen layout, so the metal-only change keeps them, and they stand
+as open items (signoff/pending).
 
 The number of nets whose pins change bounds the nets that sign-off may
 find rerouted: a new net for each gate output, and each existing net that

@@ -69,3 +69,21 @@ clock_spread:
 	for corner in SS FF; do \
 	    CLOCK_SPREAD_CORNER=$$corner sta -no_init -no_splash -threads 1 -exit scripts/clock_spread.tcl || exit 1; \
 	done
+
+# ===========================================================================
+# Line-end and corner gaps
+# ===========================================================================
+
+# The own deck on its drawn cases, where each rule must give its count
+.PHONY: metal_gaps_probe metal_gaps
+metal_gaps_probe:
+	@mkdir -p build/metal_gaps
+	python3 tests/cases/metal_gaps_layout.py build/metal_gaps/cases.gds build/metal_gaps/cases.expected
+	python3 scripts/metal_gaps.py build/metal_gaps/cases.gds metal_gaps_cases build/metal_gaps/cases.lyrdb \
+	    build/metal_gaps/cases.expected
+
+# The deck on the whole of one layout: GDS=FILE, TOP=CELL (default spur_chain)
+metal_gaps:
+	@mkdir -p build/metal_gaps
+	python3 scripts/metal_gaps.py $(GDS) $(or $(TOP),spur_chain) \
+	    build/metal_gaps/$(subst /,_,$(patsubst build/%,%,$(basename $(GDS)))).lyrdb

@@ -64,6 +64,17 @@ value  = "nets_rerouted - $nets_rerouted_max"
 max    = 0
 
 # ===========================================================================
+# Own deck
+# ===========================================================================
+# The kit's deck reads sampled windows of the die, and it drops any gap
+# marker that touches a pair of long edges under 20 nm apart, so a line
+# end beside a neighbouring track goes unchecked. rules/metal_gaps.drc
+# measures the line-end and corner gaps of M2 and M3 on the whole layout.
+
+[decks]
+own = ["rules/metal_gaps.drc"]
+
+# ===========================================================================
 # Modes
 # ===========================================================================
 

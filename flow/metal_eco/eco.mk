@@ -4,7 +4,8 @@
 
 ECO_DIR     := flow/metal_eco
 ECO_SCRIPTS := $(ECO_DIR)/netsim.py $(ECO_DIR)/plan.py $(ECO_DIR)/clipped.py \
-	$(ECO_DIR)/dump_places.tcl $(ECO_DIR)/metal_eco.tcl $(ECO_DIR)/hold_route.py $(ECO_DIR)/wire_diff.py
+	$(ECO_DIR)/dump_places.tcl $(ECO_DIR)/metal_eco.tcl $(ECO_DIR)/hold_route.py $(ECO_DIR)/corner_patch.py \
+	$(ECO_DIR)/wire_diff.py
 
 # The change's wires stay on these layers and below.
 ECO_TOP_LAYER_spur_chain     := M4
@@ -32,8 +33,9 @@ endef
 
 # The change starts from the level's 1.1 routed database as make rebuilds
 # it. plan.py maps the change onto spares, metal_eco.tcl makes the edits,
-# and hold_route.py routes the changed nets with every other wire held,
-# giving 6_1_fill.odb, from which the flow's last steps write the netlist,
+# hold_route.py routes the changed nets with every other wire held, and
+# corner_patch.py lengthens the wire ends that miss a held corner, giving
+# 6_1_fill.odb, from which the flow's last steps write the netlist,
 # parasitics and GDS.
 define metal_eco
 $(3)/eco.stamp: $(2)/6_final.gds $(8) $(9) FORCE
@@ -51,9 +53,13 @@ $(3)/6_1_fill.odb: $(3)/eco.stamp
 	$(call metal_eco_orfs,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) run RUN_SCRIPT=$(ECO_DIR)/metal_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_metal_eco ECO_EDITS=$(CURDIR)/$(3)/eco_edits.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1))
 	openroad -python -no_splash -threads $(5) -exit $(ECO_DIR)/hold_route.py $(3)/6_0_start.odb \
-	    $(3)/6_0_edited.odb $(3)/6_0_scratch.tcl $(3)/6_0_changed_nets.txt $(3)/6_1_fill.odb $(5) \
+	    $(3)/6_0_edited.odb $(3)/6_0_scratch.tcl $(3)/6_0_changed_nets.txt $(3)/6_0_routed.odb $(5) \
 	    $(3)/reports > $(3)/logs/6_0_hold_route.log 2>&1 || { tail -30 $(3)/logs/6_0_hold_route.log; exit 1; }
 	grep '^hold_route:' $(3)/logs/6_0_hold_route.log
+	openroad -python -no_splash -threads $(5) -exit $(ECO_DIR)/corner_patch.py $(3)/6_0_routed.odb \
+	    $(3)/6_0_routed.odb.routed.txt $(3)/6_1_fill.odb $(5) $(3)/reports > $(3)/logs/6_0_corner_patch.log 2>&1 \
+	    || { tail -30 $(3)/logs/6_0_corner_patch.log; exit 1; }
+	grep '^corner_patch:' $(3)/logs/6_0_corner_patch.log
 	openroad -python -no_splash -exit $(ECO_DIR)/wire_diff.py $(3)/6_0_start.odb $(3)/6_1_fill.odb \
 	    $(3)/reports/eco_wire_diff.txt
 

@@ -306,6 +306,7 @@ def main():
     if best is None:
         raise SystemExit("hold_route: no attempt routed without faults")
     count, attempt, target_db, routed = best
+    open(listing, "w").write("\n".join(routed) + "\n")
     print(f"hold_route: attempt {attempt} kept, {count} markers on routed nets left"
           f"{'' if count == 0 else ' (listed above)'}")
     target_block = target_db.getChip().getBlock()
