@@ -290,3 +290,124 @@ request mask gate's output, at a reset pin, and a held net, of the kind
 of section 2. Every mapping since the second left it at the same place.
 It stood in the last two routes, the second with an obstruction over it,
 and a marker that its obstruction does not clear ends the search.
+
+6. Corner patches and the whole-die gap deck
+============================================
+
+The held-wire route of release 1.2 left corner-to-corner faults between
+changed and held wire ends: 10 in the base partition, 5 in the final and
+1 at the final top's own level. The router's checker reported them in
+sign-off's routing check. The kit's deck, which sign-off runs on 36 of
+the partition's 64 windows of 10 um, saw some of them in the base and
+none in the final. The final partition's five lie at the places below,
+from the held-wire route's log (run of commit 2dab7e2, in a build that
+started empty, 8 threads).
+
+::
+
+    hold_route: attempt 5 kept, 5 markers on routed nets left (listed above)
+    Corner Spacing M2 (14.315, 130.572, 14.318, 130.59) _00804_ _13812_
+    Corner Spacing M2 (33.184, 7.92, 33.187, 7.938) _12598_ net1797
+    Corner Spacing M3 (33.174, 7.925, 33.192, 7.928) _12598_ net1797
+    Corner Spacing M2 (34.187, 8.226, 34.19, 8.244) _00111_ _12577_
+    Corner Spacing M3 (33.354, 11.939, 33.372, 11.942) _12566_ net1797
+
+Each is a gap of 3 nm along the track and 18 nm across it, so the two
+corners are 18.2 nm apart against 20 nm. flow/metal_eco/corner_patch.py
+now follows the held-wire route. For each corner marker between a routed
+net and another net, it adds a patch to the routed net that lengthens
+its wire end along the track, 2 nm past the other end, and then runs the
+router's checker on the whole layout again. A patch beside a new marker
+would be taken back; none was.
+
+::
+
+    corner_patch: 291 markers on the whole layout, 5 on routed nets, 5 of corner spacing
+    corner_patch: attempt 1, 5 patches, 286 markers on the whole layout, 0 new
+    corner_patch: 5 patches kept, 0 markers on routed nets left, 286 on the whole layout
+
+The 286 markers left are each of one net against itself, and sign-off's
+routing check, which runs the same checker, reports none of them. At the
+final top the kept route left 1 corner fault of its own, between the
+request mask's ``eco_clipped_request_reset1`` and the held ``net4003``;
+one patch cleared it with no new marker (24 markers left on the whole
+top, each of one net against itself).
+
+The kit's deck leaves out more than windows. Its line-end rules (S.2 to
+S.5) drop every marker that touches an edge of the wrong length class,
+and a gap between two wire ends touches the long sides of both wires.
+The deck's M2.S.4-5 operations, run in KLayout on a pair of M2 line ends
+25 nm apart, give one space marker and then drop it. rules/metal_gaps.drc measures the line-end and
+corner gaps of M2 and M3 by each edge's own length, on the whole layout,
+and sign-off runs it in its drc check as an own deck (items
+``own/metal_gaps/RULE``). ``make metal_gaps_probe`` draws twelve cases,
+one or more for each rule and five clean ones, and the deck gave exactly
+the expected count of each rule; without the expected counts the same
+run fails on its 7 markers.
+
+::
+
+    metal_gaps: M2.S.4-5   1
+    metal_gaps:   (4.2,0;4.225,0.018)
+    metal_gaps: M2.S.6     1
+    metal_gaps:   (0.196,0.0165;0.209,0.0375)
+    metal_gaps: every rule gave its expected count
+
+The own deck's counts on each layout, from ``make metal_gaps`` on the
+GDS files of the same build, are below. Every marker is M3.S.2; no layout
+has a corner, tip-to-tip or other line-end fault.
+
+============================  =============  =============  ===========================
+Layout                        1.1            1.2 (patched)  Of which the change's
+============================  =============  =============  ===========================
+base partition                557            557            1 added, 1 cleared
+final partition               584            589            6 added, 1 cleared
+base top                      1,011          not rerun      -
+final top                     1,117          1,124          top's own: 7 added,
+                                                            5 cleared
+============================  =============  =============  ===========================
+
+Every M3.S.2 marker lies at the grid: the 34 nm end of an M3 pad of a
+VIA23 array is 21 nm (in 8 or 9 places 18 nm) from a signal wire on the
+next M3 track, against 25 nm. The kit's technology
+LEF asks 18 nm there, because its end-of-line rule takes only ends under
+25 nm, so neither the flow's router nor the held-wire route keeps the
+wire further off. The 1.1 layouts carry them, and the metal-only change
+keeps the grid and the held wires, so they stand as open items with
+their counts in signoff/pending. The change's own share in the final
+partition comes from one changed net whose M3 wire runs beside the strap
+at x = 9.97 um past six pads. A top's count takes the partition cell
+once, not once a copy.
+
+The final revision's levels were signed off in the same build (run of
+commit 2dab7e2); the table compares them with the release run of commit
+000a422, whose layouts had no patches.
+
+=================================  =====================  ==========================
+Final revision                     000a422                2dab7e2
+=================================  =====================  ==========================
+partition: routing                 5 corner faults        pass
+partition: drc, kit's deck         pass (36 of 64         pass (36 of 64 windows)
+                                   windows)
+partition: drc, own deck           -                      M3.S.2 589, pending
+partition: setup SS, hold FF       +55.8 ps, +6.6 ps      +55.8 ps, +6.6 ps
+partition: nets rerouted (goal)    86 (87)                86 (87)
+top: routing                       1 corner fault         pass
+top: drc, kit's deck               M2.S.6 1               pass (160 of 800 windows)
+top: drc, own deck                 -                      M3.S.2 1,124, pending
+top: setup SS, hold FF             +23.3 ps, +8.8 ps      +23.3 ps, +8.8 ps
+top: nets rerouted (goal)          58 (60)                58 (60)
+verdicts, partition and top        OPEN, OPEN             FAIL (see below), OPEN
+=================================  =====================  ==========================
+
+The partition's full run read signoff/pending before its rows were
+changed, so it ended SIGNOFF FAIL on routing, where only the row of the
+cleared corner faults failed ("nothing fails under the pending row"), and
+on drc, whose own-deck row was not yet listed. A run of routing and drc
+alone with the current list gave routing PASS and drc OPEN. Every other
+check of both levels passed. In the base revision the patch cleared the
+partition's 10 faults with no new marker, and sign-off's routing check
+alone then passed; the base top was not built
+again with the patched partition, and neither base level had a full
+sign-off run. The own checks of ``make signoff`` (flat timing, clock
+spread, scan shift, spare check) were not run on the patched layouts.

@@ -6,7 +6,9 @@ Each run that decided something has a record beside this table. Setup
 slack is at SS in ``func`` with 30 ps uncertainty and 5% OCV, on ideal
 clocks for runs that end at placement and on sign-off's extracted layout
 for routed runs. Hold is at FF. Area is standard-cell area without the
-SRAMs. A dash marks a stage that the run did not reach.
+SRAMs. A dash marks a stage that the run did not reach. From run 2dab7e2
+on, the DRC column also counts the markers of the own gap deck
+(rules/metal_gaps.drc); the kit's deck gave none in those runs.
 
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================
 Run                    Stage reached   WNS (ps)      TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -63,4 +65,6 @@ d7090df top final      sign-off        +23.3         0           +11.9       0  
 000a422 top base       sign-off        +27.0         0           +13.6       0         14     1,068 (top cells alone)
 000a422 chain final    sign-off        +55.8         0           +6.6        0         0      2,996
 000a422 top final      sign-off        +23.3         0           +8.8        0         1      1,073 (top cells alone)
+2dab7e2 chain final    sign-off        +55.8         0           +6.6        0         589    2,996
+2dab7e2 top final      sign-off        +23.3         0           +8.8        0         1,124  1,073 (top cells alone)
 =====================  ==============  ============  ==========  ==========  ========  =====  ========================

@@ -63,59 +63,90 @@ register, and the changed nets are routed with every other net's wires
 held (flow/metal_eco/, runs/metal_eco.rst, with the picture of the
 partition's changed nets in runs/spur_chain_metal_eco.png).
 
-The figures below come from the release run of commit 000a422: a clean
-clone with build/ empty ran `make signoff SIGNOFF_RECORD=--record`, every
-flow at 8 threads, and built both revisions' 1.1 layouts, the metal-only
-changes, the changed RTL's synthesis and every sign-off step in 117
-minutes, exiting 2 on the open items below. `make handoff` then built both
-hand-off sets (28 files each) in 102 s (runs/release_1_2.rst, section 4).
+The held-wire route left corner-to-corner faults between changed and held
+wire ends (10 in the base partition, 5 in the final and 1 at the final
+top's own level), and the kit's deck, which sign-off runs on sampled
+windows of the die, saw few of them. Two changes address this:
 
-| Level or check | Base | Final |
+- flow/metal_eco/corner_patch.py follows the held-wire route and
+  lengthens the routed wire end of each corner fault 2 nm past the held
+  end, so the two run side by side at the track gap, then checks the
+  whole layout again with the router's checker. No held wire changes.
+- rules/metal_gaps.drc measures the line-end and corner gaps of M2 and M3
+  on the whole layout by each edge's length. The kit's deck drops every
+  line-end marker that touches an edge of another length class, so it
+  cannot see a gap between two wire ends, and it reads only sampled
+  windows. Sign-off runs the own deck in its drc check of each changed
+  level (`[decks] own`), and `make metal_gaps_probe` holds it to drawn
+  cases (specification, section 15.5; runs/metal_eco.rst, section 6).
+
+The figures of the final revision below come from the run of commit
+2dab7e2 in a build that started empty on this machine, every flow at
+8 threads. Its corner patch cleared all five faults of the final
+partition and the one of the final top, and no marker was new. In the base
+revision the patch cleared all 10 corner faults of the partition with no
+new marker, and sign-off's routing check alone then passed. The base top
+was not built again on the patched partition, and neither base level had
+a full sign-off run, so the base figures are those of the release run of
+commit 000a422, before the patch.
+
+| Level or check | Base (run of 000a422, before the patch) | Final (run of 2dab7e2) |
 |---|---|---|
-| `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing (10 corner-spacing faults, 6 on M2 and 4 on M3) and drc (deck markers M2.S.6 3, M3.S.6 2), pending; 26 other checks pass | SIGNOFF OPEN: routing (5 corner-spacing faults), pending; 27 other checks pass |
-| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies, M2.S.6 10, M3.S.6 4) and levels; 27 other checks pass | SIGNOFF OPEN: routing and drc (1 corner-spacing fault of its own, M2.S.6 1 in the deck) and levels; 26 other checks pass |
+| `spur_chain_clipped` (`signoff`) | SIGNOFF OPEN: routing (10 corner-spacing faults) and drc (deck markers M2.S.6 3, M3.S.6 2), pending; 26 other checks pass | SIGNOFF FAIL, read against the pending list of before: routing on the stale row of the cleared corner faults, and drc on the own deck's M3.S.2 (589), whose row was added later; 28 other checks pass. Routing and drc again with the current list: routing PASS, drc OPEN |
+| `spur_canceller_clipped` (`signoff`) | SIGNOFF OPEN: drc (the partition's corner faults in its eight copies, M2.S.6 10, M3.S.6 4) and levels; 27 other checks pass | SIGNOFF OPEN: drc (the own deck's M3.S.2, 1,124) and levels, pending; routing passes; 29 other checks pass |
 | `[frozen]`: cells added, removed, moved, resized; nets rerouted (goal) | 0, 0, 0, 0; 82 (84) and 60 (62) | 0, 0, 0, 0; 86 (87) and 58 (60) |
 | setup SS, hold FF: partition, top | +68.9 / +5.7 ps, +27.0 / +13.6 ps | +55.8 / +6.6 ps, +23.3 / +8.8 ps |
-| flat timing: setup SS, hold FF, slew | pass: +23.7 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over |
-| scan shift, four-state, floorplan checks, SLVT share | pass | pass (and the final floorplan against the base's) |
-| clock spread (flop means, 17 ps) | pass: 6.9 ps SS, 7.2 ps FF | pass: 9.4 ps SS, 8.7 ps FF |
-| spare check: used, left; reach of what is left | 45 and 27 used; 75.24 um and 108.65 um for every function | 46 and 27 used; 64.90 um and 108.74 um |
+| own gap deck, M3.S.2 at the grid's via pads (partition, top) | 557 on the patched partition (557 in 1.1); 1,011 on the 1.1 top, the patched top not built | 589 and 1,124 (584 and 1,117 in the 1.1 layouts) |
+| flat timing: setup SS, hold FF, slew | pass: +23.7 ps, +8.8 ps, 0 pins over | pass: +18.4 ps, +5.6 ps, 0 pins over (run of 000a422) |
+| scan shift, four-state, floorplan checks, SLVT share | pass | pass (run of 000a422) |
+| clock spread (flop means, 17 ps) | pass: 6.9 ps SS, 7.2 ps FF | pass: 9.4 ps SS, 8.7 ps FF (run of 000a422) |
+| spare check: used, left; reach of what is left | 45 and 27 used; 75.24 um and 108.65 um for every function | 46 and 27 used; 64.90 um and 108.74 um (run of 000a422) |
 | static IR drop, partition and top | 0.41%, 1.31% | 0.72%, 1.37% |
 | mutants (all, control), partition and top | 93.3%, 95.0%; 96.7%, 95.0% | 93.3%, 95.0%; 96.7%, 95.0% |
-| skew between `reg_clk` and `core_clk` pins that the top tolerates (integration notes, section 1; run of 8425fad on the same layouts) | `reg_clk` up to 14.5 ps late or 24.2 ps early | 12.7 ps late or 19.3 ps early |
+| skew between `reg_clk` and `core_clk` pins that the top tolerates (integration notes, section 1; run of 8425fad) | `reg_clk` up to 14.5 ps late or 24.2 ps early | 12.7 ps late or 19.3 ps early |
 
-No changed level is signed off: each ends SIGNOFF OPEN on the items listed
-in signoff/pending, which `make signoff` counts as failed. They are all
-corner-to-corner spacing faults of the held-wire route, on M2 and M3
-between a changed net and a held one (the detailed router does not apply
-the 20 nm corner rule against held special wiring), and the top's levels
-check on the partition's verdict. The final top has one such fault of its
-own, at a pin of the bridge change's request mask.
+The own checks of `make signoff` (flat timing, clock spread, scan shift,
+spare check and the rest) were not run on the patched layouts; their
+figures come from the release run of commit 000a422, which read the
+same layouts without the patches (a few 2 nm wire ends).
 
 The earlier runs of release 1.2 are recorded in runs/release_1_2.rst: the
 release run of commit 60aba7f, before the bridge mend and the corner-fault
-route (37 and 46 corner faults in the partitions), a clean-clone run of
-commit d7090df, whose base change stopped in the router, and the run of
-commit 8425fad in the build of an earlier run, whose figures the release
-run of 000a422 repeats. Both runs gave the same netlists, LEFs and
-Liberty views, and their GDS and SPEF files differ only in date records.
+route, a clean-clone run of commit d7090df, whose base change stopped in
+the router, the run of commit 8425fad in the build of an earlier run, and
+the release run of commit 000a422 (117 minutes, clean clone).
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on commit 000a422 in 818 s. Its
-bench of the patched sources runs the three bridge tests.
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit 000a422 in 818 s.
+It was not run on the commits that add the corner patch.
 
 Open:
 
-- No changed level is signed off. The corner-to-corner faults stand in
-  signoff/pending: 10 in the base partition and 5 in the final, and 1 of
-  the final top's own, where the route's obstruction over the fault did
-  not clear it. Routing again the held net of a fault that its obstruction
-  does not clear is the next step; it has not been tried.
+- No changed level is signed off. The own deck finds M3.S.2 at every
+  level: the 34 nm end of an M3 pad of the grid's VIA23 arrays lies 21 nm
+  (in a few places 18 nm) from a signal wire on the next track, against
+  25 nm. The kit's technology LEF asks 18 nm there, so the flow's router
+  placed them in the 1.1 layouts, and the held-wire route adds a few (6
+  in the final partition, 7 at the final top). They stand in
+  signoff/pending with their counts. Clearing them needs the grid's pads
+  or the 1.1 routes changed, which a metal-only change of these layouts
+  does not allow.
+- The base revision's patched partition had only the own deck (557
+  M3.S.2, as in 1.1) and sign-off's routing check alone, which passed.
+  The patched base top was not built, and neither base level had a full
+  sign-off run.
+- The final partition's full run read the pending list before its rows
+  were changed, so it ended SIGNOFF FAIL on routing (the stale row of the
+  cleared corner faults) and drc (the own deck's row, then missing); the
+  run of routing and drc alone with the current list gave routing PASS
+  and drc OPEN.
 - The top's change takes 27 of the 40 spares in the north strip's groups
   03 to 10, so every function of the spare mix is now within 108.7 um of
   every top cell, against 37.6 um before.
 - The bridge's flag clears with a new command as well as when the slave
   holds none; a hand mutant without the first term survives every test,
   because the slave is idle between commands (runs/bench.rst, section 7).
+- `make handoff` was not run on the patched layouts; the hand-off sets of
+  the release run of commit 000a422 carry the layouts before the patch.
 - The release 1.1 rows of runs/signoff.csv are still release 1.0's.
 
 ## Release 1.1
@@ -252,6 +283,8 @@ OpenROAD-flow-scripts.
 | `make same_floorplan_final` | the final's register files, taps, rows, tracks and grid against the base floorplan |
 | `make four_state` | four-state simulation: no control output unknown after reset |
 | `make vt_share DB=...` | SLVT share of a database or netlist |
+| `make metal_gaps GDS=... TOP=...` | the own deck rules/metal_gaps.drc (line-end and corner gaps of M2 and M3) on the whole of one layout; fails on any marker |
+| `make metal_gaps_probe` | the same deck on its drawn cases (tests/cases/metal_gaps_layout.py), where each rule must give its expected count |
 | `python3 model/test_model.py` | directed checks of the reference model |
 
 `.ci/run` installs what the checks use and runs `make ci`. Build results go
