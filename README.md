@@ -117,8 +117,7 @@ the router, the run of commit 8425fad in the build of an earlier run, and
 the release run of commit 000a422 (117 minutes, clean clone).
 
 CI (`.ci/run`, empty HOME, fresh clone) passed on commit e77397c, the
-records of the corner patch, in 1,832 s (15 steps), with the base top's
-change running beside it for its first minutes; it passed on commit
+records of the corner patch, in 1,832 s (15 steps); it passed on commit
 000a422 in 818 s.
 
 Open:
